@@ -11,8 +11,11 @@ synth {*}$synth_args -run fine:
 opt -purge
 
 # REGISTER NAMES
+# Each flop is named after the register bit that it holds. The flops below
+# store the inverted value, so the name carries _inv: the check of the final
+# netlist against the RTL then pairs them by function and not by name.
 splitnets
-renames -wire t:*DFF*
+yosys rename -wire -suffix _inv t:*DFF*
 
 # CLOCK GATES
 # The test input is tied low here and moved to scan_en with the scan flops.
