@@ -31,6 +31,10 @@ model:
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 -include tests/xprop/xprop.mk
+-include tests/scan/scan.mk
+-include tests/netlist/netlist.mk
+-include scripts/measure.mk
+-include flow/top/grid_ir.mk
 
 # PLACED TILE VIEWS
 # CI stops the tile at placement, so the top's synthesis and early checks

@@ -595,6 +595,7 @@ Test
 ----
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and ``clk`` and ``hclk``
-run at 200 MHz. Chains 0 to 7 pass through the north row of tiles and chains
+run at 200 MHz. Both test inputs change only while ``clk`` and ``hclk`` are
+stopped, and the next clock edge follows at least 5 ns later. Chains 0 to 7 pass through the north row of tiles and chains
 8 to 15 through the south row. The chain definitions are delivered with the
 netlist.

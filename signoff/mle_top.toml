@@ -122,7 +122,12 @@ model = ["model/macros/fakeram_256x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, clock gate test inputs and chain stitching are added by the flow after synthesis"
+reason = "scan flops, clock gate test inputs, chain stitching and lockup latches are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a chain passes from hclk to clk flops, open while hclk is low"
 
 # SUPPLY
 # Three feed points, 6 um apart, along the M9 strap under each 16 um bump of

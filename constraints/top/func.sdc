@@ -13,6 +13,10 @@ set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SCAN_EN_FREE)]} {
     # The flow leaves scan_en free so that the shift paths get hold repair too.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en itself changes only with the clocks stopped for a shift period,
+    # so its fan-out to every scan flop and clock gate gets that long.
+    set_max_delay 5000 -from [get_ports scan_en]
 }
 
 # INTERFACES

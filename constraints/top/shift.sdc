@@ -29,3 +29,14 @@ set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks hclk] -to 
 
 # CROSSINGS
 source constraints/top/crossings.sdc
+
+# SYNCHRONIZERS
+# The two clocks are one here, but the request synchronizers between them
+# still sample asynchronously, as in func: one core cycle and no hold check.
+# Their first stages are the only flops that take D across the clocks in
+# shift, since every scan flop takes SI.
+set sync_inputs [get_pins {*u_sync*stage1*/D}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -through $sync_inputs -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -through $sync_inputs -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -through $sync_inputs -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -through $sync_inputs -to [get_clocks hclk]

@@ -1,4 +1,4 @@
-TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+export TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 REPO := $(abspath $(TOP_FLOW)/../..)
 
 export DESIGN_NAME = mle_top
@@ -75,10 +75,21 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/placed_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/legal_checks.tcl
 
 # CLOCK TREE
+# The tile's tree uses BUFx12, which meets the clock-path slew limit with
+# half the input load of BUFx24.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# FINISH
+export TILE_GDS ?= $(REPO)/build/tile/results/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_post.tcl

@@ -12,12 +12,20 @@ if {$scan_en eq "NULL"} {
 # ASAP7 has no scan twin of DFFHQx4, which synthesis must not use, and SDFH
 # has the same inverted output as DFFHQN, so the swap keeps the logic as it
 # is. SI is looped to QN until the chains are stitched.
+# The TAP's flops stay plain: tck has no fixed phase to the shift clock, and
+# the TAP is tested through its own pins.
+source $::env(TOP_FLOW)/clock_root.tcl
 set skip_patterns $::env(SCAN_SKIP)
 set swapped 0
 set skipped 0
+set tap_flops 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavor]} {
+        continue
+    }
+    if {[clock_root [$inst findITerm CLK]] eq "tck"} {
+        incr tap_flops
         continue
     }
     set skip 0
@@ -43,7 +51,7 @@ foreach inst [$block getInsts] {
     [$flop findITerm SE] connect $scan_en
     incr swapped
 }
-puts "scan_insert: $swapped flops swapped, $skipped skipped"
+puts "scan_insert: $swapped flops swapped, $skipped synchronizer stages and $tap_flops TAP flops kept"
 
 # CLOCK GATES
 set gates 0

@@ -8,6 +8,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_TILE_LEF ?= build/tile/views/mle_tile.lef
 TOP_TILE_SLOW_LIB ?= build/tile/views/mle_tile_slow.lib
 TOP_TILE_FAST_LIB ?= build/tile/views/mle_tile_fast.lib
+TOP_TILE_GDS ?= build/tile/results/6_final.gds
 
 # ORFS writes only under the build folder. DONT_USE_CELLS must be given here
 # because the platform sets it with = after the design configuration.
@@ -22,16 +23,26 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
 	TILE_SLOW_LIB=$(abspath $(TOP_TILE_SLOW_LIB)) \
 	TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) \
+	TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# From the clock tree on, the stages run on 8 threads. Synthesis and
+# placement stay on 4 so that their results repeat.
+TOP_ORFS_ROUTE = $(subst NUM_CORES=4,NUM_CORES=8,$(TOP_ORFS))
 
 # STAGE INPUTS
 # A configuration section counts for the stage of its name and all later ones.
 # The macros' LEFs are read into the database with the netlist.
 TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/top/*.v)) $(wildcard constraints/top/*.sdc) \
 	flow/top/synth.tcl $(TOP_TILE_LEF) $(TOP_TILE_SLOW_LIB) $(TOP_TILE_FAST_LIB)
-TOP_FLOORPLAN_INPUTS = flow/top/macro_place.tcl flow/top/pins.tcl flow/top/scan_insert.tcl flow/top/tapcell.tcl \
+TOP_FLOORPLAN_INPUTS = flow/top/macro_place.tcl flow/top/pins.tcl flow/top/scan_insert.tcl flow/top/clock_root.tcl \
+	flow/top/tapcell.tcl \
 	flow/top/pdn.tcl flow/top/wire_rc.tcl
-TOP_PLACE_INPUTS = flow/top/placed_checks.tcl flow/top/legal_checks.tcl
+TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/scan_stitch.tcl flow/top/scan_plan.tcl flow/top/placed_checks.tcl \
+	flow/top/legal_checks.tcl
+TOP_CTS_INPUTS = flow/top/pre_cts.tcl flow/top/post_cts.tcl
+TOP_ROUTE_INPUTS =
+TOP_FINISH_INPUTS = flow/top/final_report_pre.tcl flow/top/final_report_post.tcl
 
 # $(1) stamp, $(2) config sections, $(3) files. The stamp is rewritten only
 # when the hash changes, so its time tells make whether the stage is stale.
@@ -71,6 +82,36 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_REPORTS)/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/top/report_timing.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_timing.tcl RUN_LOG_NAME_STEM=place_timing
 	cp $(TOP_BUILD)/logs/place_timing.log $@
+
+$(TOP_STAMPS)/cts.sha: top-force
+	$(call top_stamp,$@,CLOCK TREE,$(TOP_CTS_INPUTS))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha
+	$(TOP_ORFS_ROUTE) do-cts
+
+$(TOP_STAMPS)/route.sha: top-force
+	$(call top_stamp,$@,GLOBAL ROUTE|DETAILED ROUTE,$(TOP_ROUTE_INPUTS))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
+	$(TOP_ORFS_ROUTE) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_STAMPS)/finish.sha: top-force
+	$(call top_stamp,$@,FINISH,$(TOP_FINISH_INPUTS))
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish.sha
+	$(TOP_ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_TILE_GDS)
+	$(TOP_ORFS_ROUTE) do-gds
+
+.PHONY: top-cts top-route top-final top-gds
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
 
 .PHONY: top-synth top-floorplan top-global-place top-place top-timing
 top-synth: $(TOP_RESULTS)/1_synth.odb

@@ -1,0 +1,7 @@
+source $::env(TOP_FLOW)/scan_stitch.tcl
+
+# new scan cells need their supplies and wires
+global_connect
+estimate_parasitics -placement
+
+source $::env(TOP_FLOW)/placed_checks.tcl

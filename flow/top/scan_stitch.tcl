@@ -1,0 +1,2 @@
+source $::env(TOP_FLOW)/scan_plan.tcl
+scan_stitch 0
