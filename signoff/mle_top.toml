@@ -135,74 +135,74 @@ reason = "lockup latch where a chain passes from hclk to clk flops, open while h
 # VDD and VSS alternate in both directions.
 [power]
 sources.VDD = [
-    ["M9", 13.742, 10.410], ["M9", 13.742, 16.410], ["M9", 13.742, 22.410],
-    ["M9", 13.742, 90.410], ["M9", 13.742, 96.410], ["M9", 13.742, 102.410],
-    ["M9", 53.742, 50.410], ["M9", 53.742, 56.410], ["M9", 53.742, 62.410],
-    ["M9", 53.742, 130.410], ["M9", 53.742, 136.410], ["M9", 53.742, 142.410],
-    ["M9", 93.742, 10.410], ["M9", 93.742, 16.410], ["M9", 93.742, 22.410],
-    ["M9", 93.742, 90.410], ["M9", 93.742, 96.410], ["M9", 93.742, 102.410],
-    ["M9", 133.742, 50.410], ["M9", 133.742, 56.410], ["M9", 133.742, 62.410],
-    ["M9", 133.742, 130.410], ["M9", 133.742, 136.410], ["M9", 133.742, 142.410],
-    ["M9", 173.742, 10.410], ["M9", 173.742, 16.410], ["M9", 173.742, 22.410],
-    ["M9", 173.742, 90.410], ["M9", 173.742, 96.410], ["M9", 173.742, 102.410],
-    ["M9", 213.742, 50.410], ["M9", 213.742, 56.410], ["M9", 213.742, 62.410],
-    ["M9", 213.742, 130.410], ["M9", 213.742, 136.410], ["M9", 213.742, 142.410],
-    ["M9", 253.742, 10.410], ["M9", 253.742, 16.410], ["M9", 253.742, 22.410],
-    ["M9", 253.742, 90.410], ["M9", 253.742, 96.410], ["M9", 253.742, 102.410],
-    ["M9", 293.742, 50.410], ["M9", 293.742, 56.410], ["M9", 293.742, 62.410],
-    ["M9", 293.742, 130.410], ["M9", 293.742, 136.410], ["M9", 293.742, 142.410],
-    ["M9", 333.742, 10.410], ["M9", 333.742, 16.410], ["M9", 333.742, 22.410],
-    ["M9", 333.742, 90.410], ["M9", 333.742, 96.410], ["M9", 333.742, 102.410],
-    ["M9", 373.742, 50.410], ["M9", 373.742, 56.410], ["M9", 373.742, 62.410],
-    ["M9", 373.742, 130.410], ["M9", 373.742, 136.410], ["M9", 373.742, 142.410],
-    ["M9", 413.742, 10.410], ["M9", 413.742, 16.410], ["M9", 413.742, 22.410],
-    ["M9", 413.742, 90.410], ["M9", 413.742, 96.410], ["M9", 413.742, 102.410],
-    ["M9", 453.742, 50.410], ["M9", 453.742, 56.410], ["M9", 453.742, 62.410],
-    ["M9", 453.742, 130.410], ["M9", 453.742, 136.410], ["M9", 453.742, 142.410],
-    ["M9", 493.742, 10.410], ["M9", 493.742, 16.410], ["M9", 493.742, 22.410],
-    ["M9", 493.742, 90.410], ["M9", 493.742, 96.410], ["M9", 493.742, 102.410],
-    ["M9", 533.742, 50.410], ["M9", 533.742, 56.410], ["M9", 533.742, 62.410],
-    ["M9", 533.742, 130.410], ["M9", 533.742, 136.410], ["M9", 533.742, 142.410],
-    ["M9", 573.742, 10.410], ["M9", 573.742, 16.410], ["M9", 573.742, 22.410],
-    ["M9", 573.742, 90.410], ["M9", 573.742, 96.410], ["M9", 573.742, 102.410],
-    ["M9", 613.742, 50.410], ["M9", 613.742, 56.410], ["M9", 613.742, 62.410],
-    ["M9", 613.742, 130.410], ["M9", 613.742, 136.410], ["M9", 613.742, 142.410],
-    ["M9", 653.742, 10.410], ["M9", 653.742, 16.410], ["M9", 653.742, 22.410],
-    ["M9", 653.742, 90.410], ["M9", 653.742, 96.410], ["M9", 653.742, 102.410],
+    ["M9", 20.562, 11.490], ["M9", 20.562, 17.490], ["M9", 20.562, 23.490],
+    ["M9", 20.562, 91.490], ["M9", 20.562, 97.490], ["M9", 20.562, 103.490],
+    ["M9", 60.562, 51.490], ["M9", 60.562, 57.490], ["M9", 60.562, 63.490],
+    ["M9", 60.562, 131.490], ["M9", 60.562, 137.490], ["M9", 60.562, 143.490],
+    ["M9", 100.562, 11.490], ["M9", 100.562, 17.490], ["M9", 100.562, 23.490],
+    ["M9", 100.562, 91.490], ["M9", 100.562, 97.490], ["M9", 100.562, 103.490],
+    ["M9", 140.562, 51.490], ["M9", 140.562, 57.490], ["M9", 140.562, 63.490],
+    ["M9", 140.562, 131.490], ["M9", 140.562, 137.490], ["M9", 140.562, 143.490],
+    ["M9", 180.562, 11.490], ["M9", 180.562, 17.490], ["M9", 180.562, 23.490],
+    ["M9", 180.562, 91.490], ["M9", 180.562, 97.490], ["M9", 180.562, 103.490],
+    ["M9", 220.562, 51.490], ["M9", 220.562, 57.490], ["M9", 220.562, 63.490],
+    ["M9", 220.562, 131.490], ["M9", 220.562, 137.490], ["M9", 220.562, 143.490],
+    ["M9", 260.562, 11.490], ["M9", 260.562, 17.490], ["M9", 260.562, 23.490],
+    ["M9", 260.562, 91.490], ["M9", 260.562, 97.490], ["M9", 260.562, 103.490],
+    ["M9", 300.562, 51.490], ["M9", 300.562, 57.490], ["M9", 300.562, 63.490],
+    ["M9", 300.562, 131.490], ["M9", 300.562, 137.490], ["M9", 300.562, 143.490],
+    ["M9", 340.562, 11.490], ["M9", 340.562, 17.490], ["M9", 340.562, 23.490],
+    ["M9", 340.562, 91.490], ["M9", 340.562, 97.490], ["M9", 340.562, 103.490],
+    ["M9", 380.562, 51.490], ["M9", 380.562, 57.490], ["M9", 380.562, 63.490],
+    ["M9", 380.562, 131.490], ["M9", 380.562, 137.490], ["M9", 380.562, 143.490],
+    ["M9", 420.562, 11.490], ["M9", 420.562, 17.490], ["M9", 420.562, 23.490],
+    ["M9", 420.562, 91.490], ["M9", 420.562, 97.490], ["M9", 420.562, 103.490],
+    ["M9", 460.562, 51.490], ["M9", 460.562, 57.490], ["M9", 460.562, 63.490],
+    ["M9", 460.562, 131.490], ["M9", 460.562, 137.490], ["M9", 460.562, 143.490],
+    ["M9", 500.562, 11.490], ["M9", 500.562, 17.490], ["M9", 500.562, 23.490],
+    ["M9", 500.562, 91.490], ["M9", 500.562, 97.490], ["M9", 500.562, 103.490],
+    ["M9", 540.562, 51.490], ["M9", 540.562, 57.490], ["M9", 540.562, 63.490],
+    ["M9", 540.562, 131.490], ["M9", 540.562, 137.490], ["M9", 540.562, 143.490],
+    ["M9", 580.562, 11.490], ["M9", 580.562, 17.490], ["M9", 580.562, 23.490],
+    ["M9", 580.562, 91.490], ["M9", 580.562, 97.490], ["M9", 580.562, 103.490],
+    ["M9", 620.562, 51.490], ["M9", 620.562, 57.490], ["M9", 620.562, 63.490],
+    ["M9", 620.562, 131.490], ["M9", 620.562, 137.490], ["M9", 620.562, 143.490],
+    ["M9", 660.562, 11.490], ["M9", 660.562, 17.490], ["M9", 660.562, 23.490],
+    ["M9", 660.562, 91.490], ["M9", 660.562, 97.490], ["M9", 660.562, 103.490],
 ]
 sources.VSS = [
-    ["M9", 23.742, 50.410], ["M9", 23.742, 56.410], ["M9", 23.742, 62.410],
-    ["M9", 23.742, 130.410], ["M9", 23.742, 136.410], ["M9", 23.742, 142.410],
-    ["M9", 63.742, 10.410], ["M9", 63.742, 16.410], ["M9", 63.742, 22.410],
-    ["M9", 63.742, 90.410], ["M9", 63.742, 96.410], ["M9", 63.742, 102.410],
-    ["M9", 103.742, 50.410], ["M9", 103.742, 56.410], ["M9", 103.742, 62.410],
-    ["M9", 103.742, 130.410], ["M9", 103.742, 136.410], ["M9", 103.742, 142.410],
-    ["M9", 143.742, 10.410], ["M9", 143.742, 16.410], ["M9", 143.742, 22.410],
-    ["M9", 143.742, 90.410], ["M9", 143.742, 96.410], ["M9", 143.742, 102.410],
-    ["M9", 183.742, 50.410], ["M9", 183.742, 56.410], ["M9", 183.742, 62.410],
-    ["M9", 183.742, 130.410], ["M9", 183.742, 136.410], ["M9", 183.742, 142.410],
-    ["M9", 223.742, 10.410], ["M9", 223.742, 16.410], ["M9", 223.742, 22.410],
-    ["M9", 223.742, 90.410], ["M9", 223.742, 96.410], ["M9", 223.742, 102.410],
-    ["M9", 263.742, 50.410], ["M9", 263.742, 56.410], ["M9", 263.742, 62.410],
-    ["M9", 263.742, 130.410], ["M9", 263.742, 136.410], ["M9", 263.742, 142.410],
-    ["M9", 303.742, 10.410], ["M9", 303.742, 16.410], ["M9", 303.742, 22.410],
-    ["M9", 303.742, 90.410], ["M9", 303.742, 96.410], ["M9", 303.742, 102.410],
-    ["M9", 343.742, 50.410], ["M9", 343.742, 56.410], ["M9", 343.742, 62.410],
-    ["M9", 343.742, 130.410], ["M9", 343.742, 136.410], ["M9", 343.742, 142.410],
-    ["M9", 383.742, 10.410], ["M9", 383.742, 16.410], ["M9", 383.742, 22.410],
-    ["M9", 383.742, 90.410], ["M9", 383.742, 96.410], ["M9", 383.742, 102.410],
-    ["M9", 423.742, 50.410], ["M9", 423.742, 56.410], ["M9", 423.742, 62.410],
-    ["M9", 423.742, 130.410], ["M9", 423.742, 136.410], ["M9", 423.742, 142.410],
-    ["M9", 463.742, 10.410], ["M9", 463.742, 16.410], ["M9", 463.742, 22.410],
-    ["M9", 463.742, 90.410], ["M9", 463.742, 96.410], ["M9", 463.742, 102.410],
-    ["M9", 503.742, 50.410], ["M9", 503.742, 56.410], ["M9", 503.742, 62.410],
-    ["M9", 503.742, 130.410], ["M9", 503.742, 136.410], ["M9", 503.742, 142.410],
-    ["M9", 543.742, 10.410], ["M9", 543.742, 16.410], ["M9", 543.742, 22.410],
-    ["M9", 543.742, 90.410], ["M9", 543.742, 96.410], ["M9", 543.742, 102.410],
-    ["M9", 583.742, 50.410], ["M9", 583.742, 56.410], ["M9", 583.742, 62.410],
-    ["M9", 583.742, 130.410], ["M9", 583.742, 136.410], ["M9", 583.742, 142.410],
-    ["M9", 623.742, 10.410], ["M9", 623.742, 16.410], ["M9", 623.742, 22.410],
-    ["M9", 623.742, 90.410], ["M9", 623.742, 96.410], ["M9", 623.742, 102.410],
-    ["M9", 663.742, 50.410], ["M9", 663.742, 56.410], ["M9", 663.742, 62.410],
-    ["M9", 663.742, 130.410], ["M9", 663.742, 136.410], ["M9", 663.742, 142.410],
+    ["M9", 25.562, 51.490], ["M9", 25.562, 57.490], ["M9", 25.562, 63.490],
+    ["M9", 25.562, 131.490], ["M9", 25.562, 137.490], ["M9", 25.562, 143.490],
+    ["M9", 65.562, 11.490], ["M9", 65.562, 17.490], ["M9", 65.562, 23.490],
+    ["M9", 65.562, 91.490], ["M9", 65.562, 97.490], ["M9", 65.562, 103.490],
+    ["M9", 105.562, 51.490], ["M9", 105.562, 57.490], ["M9", 105.562, 63.490],
+    ["M9", 105.562, 131.490], ["M9", 105.562, 137.490], ["M9", 105.562, 143.490],
+    ["M9", 145.562, 11.490], ["M9", 145.562, 17.490], ["M9", 145.562, 23.490],
+    ["M9", 145.562, 91.490], ["M9", 145.562, 97.490], ["M9", 145.562, 103.490],
+    ["M9", 185.562, 51.490], ["M9", 185.562, 57.490], ["M9", 185.562, 63.490],
+    ["M9", 185.562, 131.490], ["M9", 185.562, 137.490], ["M9", 185.562, 143.490],
+    ["M9", 225.562, 11.490], ["M9", 225.562, 17.490], ["M9", 225.562, 23.490],
+    ["M9", 225.562, 91.490], ["M9", 225.562, 97.490], ["M9", 225.562, 103.490],
+    ["M9", 265.562, 51.490], ["M9", 265.562, 57.490], ["M9", 265.562, 63.490],
+    ["M9", 265.562, 131.490], ["M9", 265.562, 137.490], ["M9", 265.562, 143.490],
+    ["M9", 305.562, 11.490], ["M9", 305.562, 17.490], ["M9", 305.562, 23.490],
+    ["M9", 305.562, 91.490], ["M9", 305.562, 97.490], ["M9", 305.562, 103.490],
+    ["M9", 345.562, 51.490], ["M9", 345.562, 57.490], ["M9", 345.562, 63.490],
+    ["M9", 345.562, 131.490], ["M9", 345.562, 137.490], ["M9", 345.562, 143.490],
+    ["M9", 385.562, 11.490], ["M9", 385.562, 17.490], ["M9", 385.562, 23.490],
+    ["M9", 385.562, 91.490], ["M9", 385.562, 97.490], ["M9", 385.562, 103.490],
+    ["M9", 425.562, 51.490], ["M9", 425.562, 57.490], ["M9", 425.562, 63.490],
+    ["M9", 425.562, 131.490], ["M9", 425.562, 137.490], ["M9", 425.562, 143.490],
+    ["M9", 465.562, 11.490], ["M9", 465.562, 17.490], ["M9", 465.562, 23.490],
+    ["M9", 465.562, 91.490], ["M9", 465.562, 97.490], ["M9", 465.562, 103.490],
+    ["M9", 505.562, 51.490], ["M9", 505.562, 57.490], ["M9", 505.562, 63.490],
+    ["M9", 505.562, 131.490], ["M9", 505.562, 137.490], ["M9", 505.562, 143.490],
+    ["M9", 545.562, 11.490], ["M9", 545.562, 17.490], ["M9", 545.562, 23.490],
+    ["M9", 545.562, 91.490], ["M9", 545.562, 97.490], ["M9", 545.562, 103.490],
+    ["M9", 585.562, 51.490], ["M9", 585.562, 57.490], ["M9", 585.562, 63.490],
+    ["M9", 585.562, 131.490], ["M9", 585.562, 137.490], ["M9", 585.562, 143.490],
+    ["M9", 625.562, 11.490], ["M9", 625.562, 17.490], ["M9", 625.562, 23.490],
+    ["M9", 625.562, 91.490], ["M9", 625.562, 97.490], ["M9", 625.562, 103.490],
+    ["M9", 665.562, 51.490], ["M9", 665.562, 57.490], ["M9", 665.562, 63.490],
+    ["M9", 665.562, 131.490], ["M9", 665.562, 137.490], ["M9", 665.562, 143.490],
 ]

@@ -9,8 +9,12 @@ foreach net_name {VDD VSS} {
         error "bump_sources: $net_name has no bump pins"
     }
     set bumps {}
+    # The straps reach the die edge, where pdngen adds short pins of its own.
     foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
+            if {abs([$box getDY] - $::env(BUMP_SIZE) * $dbu) > 1} {
+                continue
+            }
             lappend bumps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [[$box getTechLayer] getName]]
         }

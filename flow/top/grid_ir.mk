@@ -36,26 +36,8 @@ top-grid-ir: $(GRID_IR_DATABASE) flow/top/grid_ir.tcl
 	    echo "grid_ir: the feed points of signoff/mle_top.toml are not this layout's"; status=1; }; \
 	exit $$status
 
-# TRIAL GRIDS
-# Each trial is the top's grid script with the edits listed, each of which
-# must change it. M9 reaches the die edge in every trial, so that all feed
-# points lie on their straps.
-GRID_IR_EXTEND = 's/^\(add_pdn_stripe -grid core -layer M9 .*\) \\$$/\1 -extend_to_boundary \\/'
-GRID_IR_WIDTH_2 = 's/^set mesh_width 1\.6$$/set mesh_width 2.0/'
-GRID_IR_PITCH_10 = 's/$$pitch \/ 2\.0/$$pitch \/ 4.0/' 's/10 - \$$mesh_width/5 - $$mesh_width/' \
-	's/- 5 - \$$core_/- 2.5 - $$core_/' 's/\$$x - 5}/$$x - 2.5}/' 's/\$$x + 5}/$$x + 2.5}/'
-GRID_IR_WRAP = 's/^set \(m[89]_offset\) \[expr {\(.*\)}\]$$/set \1 [expr {fmod(\2, $$mesh_pitch)}]/'
-GRID_IR_M9_WIDTH_3 = 's/^\(add_pdn_stripe -grid core -layer M9\) -width \$$mesh_width -spacing \$$mesh_spacing/\1 -width 3.0 -spacing [expr {$$mesh_spacing + $$mesh_width - 3.0}]/'
-GRID_IR_WEST = 's/^set first_x .*/set first_x [expr {$$size \/ 2.0}]/'
-
-GRID_IR_TRIALS := extended wide pitch_10 pitch_10_m9_3 pitch_10_west
-GRID_IR_EDITS_extended = $(GRID_IR_EXTEND)
-GRID_IR_EDITS_wide = $(GRID_IR_EXTEND) $(GRID_IR_WIDTH_2)
-GRID_IR_EDITS_pitch_10 = $(GRID_IR_EXTEND) $(GRID_IR_WIDTH_2) $(GRID_IR_PITCH_10) $(GRID_IR_WRAP)
-GRID_IR_EDITS_pitch_10_m9_3 = $(GRID_IR_EDITS_pitch_10) $(GRID_IR_M9_WIDTH_3)
-GRID_IR_EDITS_pitch_10_west = $(GRID_IR_EDITS_pitch_10) $(GRID_IR_WEST)
-
-# $(1) grid script to write, $(2) edits
+# BAD INPUTS
+# Each case edits the grid script, and each edit must change it.
 define grid_ir_edit
 	@mkdir -p $(dir $(1))
 	@cp flow/top/pdn.tcl $(1)
@@ -66,33 +48,10 @@ define grid_ir_edit
 	done
 endef
 
-$(GRID_IR_BUILD)/trials/%.tcl: flow/top/pdn.tcl
-	$(call grid_ir_edit,$@,$(GRID_IR_EDITS_$*))
-
-# Each trial at the requirement's loads, then two that show the cause: the
-# extended grid with ideal M8 and M9, and the 10 um grid without the SRAMs.
-.PHONY: top-grid-ir-trials
-top-grid-ir-trials: $(GRID_IR_DATABASE) flow/top/grid_ir.tcl $(GRID_IR_TRIALS:%=$(GRID_IR_BUILD)/trials/%.tcl)
-	@rm -f $(GRID_IR_BUILD)/trials.txt
-	@for trial in $(GRID_IR_TRIALS); do \
-	    $(GRID_IR_RUN) IR_DIR=$(GRID_IR_BUILD)/trials/$$trial GRID_TCL=$(GRID_IR_BUILD)/trials/$$trial.tcl \
-	        $(GRID_IR_OPENROAD) > $(GRID_IR_BUILD)/trials/$$trial.log 2>&1 || exit 1; \
-	    { echo "$$trial"; cat $(GRID_IR_BUILD)/trials/$$trial/summary.txt; } >> $(GRID_IR_BUILD)/trials.txt; \
-	done
-	$(GRID_IR_RUN) IR_DIR=$(GRID_IR_BUILD)/trials/extended_ideal_mesh GRID_TCL=$(GRID_IR_BUILD)/trials/extended.tcl \
-	    IDEAL_LAYERS="M8 V8 M9" $(GRID_IR_OPENROAD) > $(GRID_IR_BUILD)/trials/extended_ideal_mesh.log 2>&1
-	{ echo "extended, ideal M8 and M9"; cat $(GRID_IR_BUILD)/trials/extended_ideal_mesh/summary.txt; } >> $(GRID_IR_BUILD)/trials.txt
-	$(GRID_IR_RUN) IR_DIR=$(GRID_IR_BUILD)/trials/pitch_10_no_sram GRID_TCL=$(GRID_IR_BUILD)/trials/pitch_10.tcl \
-	    LIST_RAM_MW=0 BUFFER_RAM_MW=0 $(GRID_IR_OPENROAD) > $(GRID_IR_BUILD)/trials/pitch_10_no_sram.log 2>&1
-	{ echo "pitch_10 without SRAM power"; cat $(GRID_IR_BUILD)/trials/pitch_10_no_sram/summary.txt; } >> $(GRID_IR_BUILD)/trials.txt
-	cat $(GRID_IR_BUILD)/trials.txt
-
-# BAD INPUTS
-# Each case must make the run fail with the message given.
 GRID_IR_CASES := $(GRID_IR_BUILD)/cases
-GRID_IR_EDITS_feed_off = $(GRID_IR_EXTEND) 's/\$$x - 5}/$$x - 10}/'
-GRID_IR_EDITS_tile_open = $(GRID_IR_EXTEND) '/-cells mle_tile/,/-grid tile -layers/d'
-GRID_IR_EDITS_narrow = $(GRID_IR_EXTEND) \
+GRID_IR_EDITS_feed_off = 's/\$$x - 2.5}/$$x - 10}/'
+GRID_IR_EDITS_tile_open = '/-cells mle_tile/,/-grid tile -layers/d'
+GRID_IR_EDITS_narrow = \
 	's/^\(add_pdn_stripe -grid core -layer M8\) -width \$$mesh_width -spacing \$$mesh_spacing/\1 -width 0.4 -spacing [expr {$$mesh_spacing + $$mesh_width - 0.4}]/'
 
 $(GRID_IR_CASES)/%.tcl: flow/top/pdn.tcl
@@ -109,11 +68,9 @@ endef
 
 .PHONY: top-grid-ir-cases
 top-grid-ir-cases: $(GRID_IR_DATABASE) flow/top/grid_ir.tcl \
-	$(GRID_IR_CASES)/feed_off.tcl $(GRID_IR_CASES)/tile_open.tcl $(GRID_IR_CASES)/narrow.tcl \
-	$(GRID_IR_BUILD)/trials/extended.tcl
+	$(GRID_IR_CASES)/feed_off.tcl $(GRID_IR_CASES)/tile_open.tcl $(GRID_IR_CASES)/narrow.tcl
 	$(call grid_ir_case,feed_off,is not on an M9 wire of VDD,GRID_TCL=$(GRID_IR_CASES)/feed_off.tcl)
-	$(call grid_ir_case,no_bumps,no feed points for VDD,GRID_TCL=$(GRID_IR_BUILD)/trials/extended.tcl \
-	    CASE=tests/cases/top_supply_open.tcl)
+	$(call grid_ir_case,no_bumps,no feed points for VDD,CASE=tests/cases/top_supply_open.tcl)
 	$(call grid_ir_case,tile_open,PSM-0069,GRID_TCL=$(GRID_IR_CASES)/tile_open.tcl)
 	$(call grid_ir_case,narrow,against the top's,GRID_TCL=$(GRID_IR_CASES)/narrow.tcl \
 	    IR_LIMIT_PCT=$(GRID_IR_LIMIT_PCT))

@@ -5,7 +5,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP GRID
 # The array is centred on the die. Under every bump one M9 strap of each net
-# passes 5 um either side of its centre, and the M8 straps lie likewise.
+# passes 2.5 um either side of its centre, and the M8 straps lie likewise.
+# The mesh repeats every 10 um, since its pitch and not its width sets the
+# drop (grid-only IR run of the top floorplan).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -20,12 +22,12 @@ set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2}]
 set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2}]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
-set mesh_width 1.6
-set mesh_pitch [expr {$pitch / 2.0}]
-set mesh_spacing [expr {10 - $mesh_width}]
+set mesh_width 2.0
+set mesh_pitch [expr {$pitch / 4.0}]
+set mesh_spacing [expr {5 - $mesh_width}]
 # pdngen counts a strap's offset to its centre line from the core's corner
-set m9_offset [expr {$first_x - 5 - $core_left}]
-set m8_offset [expr {$first_y - 5 - $core_bottom}]
+set m9_offset [expr {fmod($first_x - 2.5 - $core_left, $mesh_pitch)}]
+set m8_offset [expr {fmod($first_y - 2.5 - $core_bottom, $mesh_pitch)}]
 while {$m9_offset < 0} { set m9_offset [expr {$m9_offset + $mesh_pitch}] }
 while {$m8_offset < 0} { set m8_offset [expr {$m8_offset + $mesh_pitch}] }
 puts "pdn: $columns x $rows bumps from ($first_x, $first_y) um"
@@ -52,15 +54,15 @@ for {set column 0} {$column < $columns} {incr column} {
         set y [expr {$first_y + $row * $pitch}]
         if {($column + $row) % 2 == 0} {
             set net_name VDD
-            set strap_x [expr {$x - 5}]
+            set strap_x [expr {$x - 2.5}]
         } else {
             set net_name VSS
-            set strap_x [expr {$x + 5}]
+            set strap_x [expr {$x + 2.5}]
         }
         set pin [odb::dbBPin_create $bump_terms($net_name)]
         odb::dbBox_create $pin $m9 \
-            [expr {round(($strap_x - 0.8) * $dbu)}] [expr {round(($y - $size / 2.0) * $dbu)}] \
-            [expr {round(($strap_x + 0.8) * $dbu)}] [expr {round(($y + $size / 2.0) * $dbu)}]
+            [expr {round(($strap_x - $mesh_width / 2) * $dbu)}] [expr {round(($y - $size / 2.0) * $dbu)}] \
+            [expr {round(($strap_x + $mesh_width / 2) * $dbu)}] [expr {round(($y + $size / 2.0) * $dbu)}]
         $pin setPlacementStatus FIRM
     }
 }
@@ -74,8 +76,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
+# pdngen would trim the M9 straps to their last M8 crossing, short of the
+# outer bumps.
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
-    -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
+    -pitch $mesh_pitch -offset $m9_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -142,7 +142,7 @@ TOP_CHECK = TARGETS=flow/top/targets.tcl openroad -exit -no_init -threads 4
 top-checks: $(TOP_RESULTS)/3_place.odb
 	DATABASE=$< $(TOP_CHECK) scripts/check_floorplan.tcl
 	DATABASE=$< $(TOP_CHECK) scripts/check_slvt.tcl
-	DATABASE=$< openroad -exit -no_init flow/top/bump_sources.tcl > $(TOP_BUILD)/logs/bump_sources.log 2>&1
+	DATABASE=$< BUMP_SIZE=$(shell awk '$$2 == "BUMP_SIZE" { print $$4 }' flow/top/config.mk) openroad -exit -no_init flow/top/bump_sources.tcl > $(TOP_BUILD)/logs/bump_sources.log 2>&1
 	sed -n '/^sources/,$$p' $(TOP_BUILD)/logs/bump_sources.log > $(TOP_BUILD)/bump_sources.toml
 	@# sign-off's feed points must be the bumps of this layout
 	awk '/^sources.VDD = \[/,0' signoff/mle_top.toml | diff - $(TOP_BUILD)/bump_sources.toml
