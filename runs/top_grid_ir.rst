@@ -112,6 +112,16 @@ that needs a change to the floorplan or the budget: stacks away from the die
 edge or split between bump columns, or a larger top share for the SRAM
 region.
 
+Adopted grid
+------------
+
+The recommended grid went into ``flow/top/pdn.tcl`` at commit 8e12752, and
+sign-off's feed points were printed again from the new floorplan. The trial
+recipes were removed from the make fragment then, because their edits apply
+to the grid before it. The bad-input cases were rewritten for the new grid.
+The west SRAM stacks stay over the top's share on this estimate, which is
+listed as open.
+
 Placeholder floorplan
 ---------------------
 
@@ -157,5 +167,6 @@ Not checked
   holds the tile's own grid ideal beyond its pins.
 * Current density. The top logic's 20 mW is an estimate.
 * The sign-off ir check itself. Its feed points in ``signoff/mle_top.toml``
-  belong to a 677.484 x 152.82 um die and match neither floorplan, so the
-  requirement run also fails on that comparison.
+  belonged to a 677.484 x 152.82 um die and matched neither floorplan, so the
+  requirement run also failed on that comparison until they were printed
+  again.
