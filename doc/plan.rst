@@ -390,11 +390,19 @@ SLOTS = 6 a tile has 6,509 flops, which gives chains of 406 and 407 flops.
 
 At the top, chains 0 to 7 start at the west, run out through the even chains
 of the four north tiles and back through their odd chains. Chains 8 to 15 do
-the same in the south row. Each top chain holds eight tile chains and a
-sixteenth of the top's own flops, so its links only cross the channels and
-the spine. ``scan_in[15:0]`` and ``scan_out[15:0]`` are at the west end. A
-lockup latch sits wherever a chain passes from ``clk`` to ``hclk`` flops.
-Clock gates are ICGx1 with the test enable on ``scan_en``.
+the same in the south row, where the tiles are turned and the odd tile chains
+run east. Each top chain holds eight tile chains and a sixteenth of the top's
+own 7,435 scan flops (464 or 465), taken from its half of the die in strips
+west to east and visited where the chain's outward run passes the strip.
+``scan_in[15:0]`` and ``scan_out[15:0]`` are at the west end. The tester
+drives ``scan_in`` with ``clk``, so a chain's ``clk`` flops come before its
+``hclk`` flops, with a lockup latch at each change of clock: one open while
+``clk`` is low ahead of the ``hclk`` flops and one open while ``hclk`` is low
+after them. Five chains pass through ``hclk`` flops. The chains are stitched by
+placement after global placement and stitched again after the clock tree, so
+that each share visits its flops leaf by leaf. Clock gates are ICGx1 with the
+test enable on ``scan_en``. The chain definitions are written from the routed
+database into a scan DEF file, which is handed over with the netlist.
 
 Tile floorplan
 --------------

@@ -75,6 +75,26 @@ dict for {row boxes} $rows {
     }
 }
 
+# SPINE EAST END
+# The stream turns from the north row to the south row beside the east ends
+# of the rows, whose pins face east. Turn registers placed in the spine pull
+# about a thousand nets through the spine's end, where global routing ran out
+# of horizontal tracks (146 overflows at x = 629 um), so the last 20 um of
+# the spine takes no cells.
+set north_bottom [$core yMax]
+set south_top [$core yMin]
+set rows_east 0
+foreach name $tiles {
+    set box [[$block findInst $name] getBBox]
+    if {[$box yMin] > $spine_y * $dbu} {
+        set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    } else {
+        set south_top [expr {max($south_top, [$box yMax])}]
+    }
+    set rows_east [expr {max($rows_east, [$box xMax])}]
+}
+odb::dbBlockage_create $block [expr {$rows_east - round(20 * $dbu)}] $south_top $rows_east $north_bottom
+
 # LIST SRAMS
 # Two columns at the west edge, entry half 0 north of the spine and half 1
 # south of it. Their pins are on one edge, which is mirrored to face east.

@@ -57,6 +57,8 @@ estimate_parasitics -placement
 # three. The platform bars every xp cell, so these are freed here only.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+source $::env(TOP_FLOW)/hold_fix.tcl
+hold_fix $::env(HOLD_SLACK_MARGIN) hold_fix_cts
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} {

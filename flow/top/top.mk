@@ -40,7 +40,7 @@ TOP_FLOORPLAN_INPUTS = flow/top/macro_place.tcl flow/top/pins.tcl flow/top/scan_
 	flow/top/pdn.tcl flow/top/wire_rc.tcl
 TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/scan_stitch.tcl flow/top/scan_plan.tcl flow/top/placed_checks.tcl \
 	flow/top/legal_checks.tcl
-TOP_CTS_INPUTS = flow/top/pre_cts.tcl flow/top/post_cts.tcl
+TOP_CTS_INPUTS = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/hold_fix.tcl
 TOP_ROUTE_INPUTS =
 TOP_FINISH_INPUTS = flow/top/final_report_pre.tcl flow/top/final_report_post.tcl
 
