@@ -61,7 +61,9 @@
       "+test=models",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=fit +seed=1",
+      "+test=fit +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

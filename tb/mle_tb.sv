@@ -39,6 +39,10 @@ module mle_tb;
   // Two March C- runs of 10 x 256 + 16 cycles could not finish in this time
   localparam int MBIST_ONE_RUN = 2 * (10 * 256 + 16) - 200;
 
+  // March C- makes 10 accesses to each word, and the single-port buffer
+  // macro takes one access a cycle, so no complete run is shorter
+  localparam int MBIST_SHORTEST = 10 * 256;
+
   // CLOCKS AND RESETS
 
   logic clk = 1'b0;
@@ -417,9 +421,9 @@ module mle_tb;
     else if (fabric_edges < 1000)
       fabric_edges <= fabric_edges + 1;
 
-  // Software leaves 60 hclk cycles after hresetn before it writes COMMAND
+  // Software leaves 100 hclk cycles after hresetn before it writes COMMAND
   task automatic command_gap();
-    while (fabric_edges < 61)
+    while (fabric_edges < 101)
       @(posedge hclk);
   endtask
 
@@ -1074,6 +1078,7 @@ module mle_tb;
       end
     end
     cycles = clk_cycles(start, $realtime);
+    check_march_length(cycles);
     if (out[2] || out[11:3] != 0)
       fail($sformatf("MBIST_STATUS %h reports a failure", out[11:0]));
     check_closed_intake(start, 1, busy_seen);
@@ -1101,6 +1106,7 @@ module mle_tb;
     send(random_header());
     wait_mbist_ahb(done_time, busy_seen, status);
     cycles = clk_cycles(start, done_time);
+    check_march_length(cycles);
     check_closed_intake(start, 0, busy_seen);
     ready_logging = 0;
     check_mbist_outcome(status);
@@ -1157,6 +1163,11 @@ module mle_tb;
       end
   endtask
 
+  task automatic check_march_length(int cycles);
+    if (cycles < MBIST_SHORTEST)
+      fail($sformatf("MBIST done %0d cycles after the start, too soon for a whole March C- run", cycles));
+  endtask
+
   task automatic check_mbist_outcome(bit [31:0] status);
     bit [31:0] result;
     if (status[4])
@@ -1202,6 +1213,20 @@ module mle_tb;
     u_tap.shift_dr(32, 0, out);
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE after Test-Logic-Reset reads %h", out[31:0]));
+
+    // Scans that stop in Pause-IR and Pause-DR
+    u_tap.paused_scan(1'b1, 4, 0, {60'd0, IR_BYPASS}, out);
+    u_tap.paused_scan(1'b1, 4, 2, {60'd0, IR_BYPASS}, out);
+    if (out[3:0] != 4'b0001)
+      fail($sformatf("instruction register captured %b in a paused scan", out[3:0]));
+    u_tap.paused_scan(1'b0, 9, 4, 9'h0B3, out);
+    if (out[8:0] != {8'hB3, 1'b0})
+      fail($sformatf("BYPASS shifted out %h across a pause", out[8:0]));
+    u_tap.paused_scan(1'b1, 4, 3, {60'd0, IR_IDCODE}, out);
+    u_tap.paused_scan(1'b0, 32, 0, 0, out);
+    u_tap.paused_scan(1'b0, 32, 13, 0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE reads %h across a pause", out[31:0]));
   endtask
 
   // Starts from both ports land within a few ns of each other
@@ -1231,6 +1256,7 @@ module mle_tb;
     note($sformatf("starts %0.1f ns apart", u_tap.update_time - ahb_start));
     wait_mbist_ahb(done_time, busy_seen, status);
     cycles = clk_cycles(start, done_time);
+    check_march_length(cycles);
     if (cycles > MBIST_ONE_RUN)
       fail($sformatf("two starts at once took %0d cycles, more than one run", cycles));
     check_mbist_outcome(status);
@@ -1299,6 +1325,7 @@ module mle_tb;
     if (code != CODE_ABORTED)
       fail($sformatf("APPEND answered %0d while MBIST was running", code));
     wait_mbist_ahb(done_time, busy_seen, status);
+    check_march_length(clk_cycles(start, done_time));
     check_closed_intake(start, 0, busy_seen);
     ready_logging = 0;
     check_mbist_outcome(status);
@@ -1472,6 +1499,126 @@ module mle_tb;
     wait_status_out_of_reset();
   endtask
 
+  // A fabric reset while an APPEND waits in the core for a pass that is held
+  // at its last row, because nobody takes the results. The next command is
+  // written after the 100 hclk cycles that software leaves, while the first
+  // is still in the core, and must wait for it. The first entry is then in
+  // its list whole or not at all.
+  task automatic fabric_reset_while_queued();
+    entry_t    first;
+    entry_t    second;
+    bit        refused;
+    realtime   write_time;
+    bit [31:0] counts;
+    bit [31:0] free;
+    bit [7:0]  handle;
+    bit        present;
+    int        count_before;
+
+    for (int i = 0; i < 24; i++)
+      append_ok(persistent_entry(tagged_bits(16'hFAC0, i), 0), handle);
+    settle();
+    res_hold = 1;
+    repeat (64)
+      send(random_header());
+    wait (hdr_queue.size() == 0 && !hdr_valid);
+    wait_clk(400);
+
+    first = use_once_entry(tagged_bits(16'hFAC1, 0), 0);
+    count_before = model.count(0);
+    append_id++;
+    first.id = append_id;
+    model.issue_append(first, $realtime);
+    start_command(COMMAND_APPEND, first, 1'b1, refused, write_time);
+    if (refused)
+      fail("APPEND command write got ERROR");
+    wait_hclk(30);
+    #(hclk_half * 0.6);
+    hresetn = 1'b0;
+    #(4 * hclk_half);
+    hresetn = 1'b1;
+    first_ahb_access();
+    staged_cleared();
+    staged[REG_MATCH_LO] = 32'h5A5A_0F0F;
+
+    side_running++;
+    fork
+      begin
+        wait_hclk(200);
+        res_hold = 0;
+        side_running--;
+      end
+    join_none
+    second = use_once_entry(tagged_bits(16'hFAC1, 1), 1);
+    append_ok(second, handle);
+    note($sformatf("APPEND behind the cut one took %0d hclk cycles", last_command_hclk));
+    wait_sides();
+    drain();
+
+    read_counts(counts, free);
+    present = counts[8:0] > count_before;
+    if (!model.settle_unknown(first.id, present, $realtime))
+      fail(model.message);
+    send_for(second);
+    if (present)
+      send_for(first);
+    drain();
+    core_reset_pulse(40.0);
+  endtask
+
+  // With test_mode at 1 the reset synchronizers are bypassed, and the engine
+  // must work as it does in func. test_mode only moves while every reset is
+  // asserted.
+  task automatic capture_mode();
+    traffic_off();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    u_tap.tms = 1'b1;
+    #(40.0);
+    test_mode = 1'b1;
+    #(20.0);
+    @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    hresetn = 1'b1;
+    first_ahb_access();
+    staged_cleared();
+    staged[REG_MATCH_LO] = 32'h5A5A_0F0F;
+    first_tap_access();
+    wait_status_out_of_reset();
+    check_empty();
+
+    fill(24, 1);
+    traffic(SOURCE_RANDOM, 20, 20);
+    wait_clk(1500);
+    traffic_off();
+    check_counts();
+    core_reset_pulse(40.0);
+    check_empty();
+
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    #(40.0);
+    test_mode = 1'b0;
+    #(20.0);
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    hresetn = 1'b1;
+    first_ahb_access();
+    staged_cleared();
+    staged[REG_MATCH_LO] = 32'h5A5A_0F0F;
+    first_tap_access();
+    wait_status_out_of_reset();
+    check_empty();
+  endtask
+
   task automatic test_resets();
     bit [7:0]  handle;
     bit [63:0] out;
@@ -1537,6 +1684,9 @@ module mle_tb;
       fill(2, 0);
       core_reset_during(COMMAND_READ_COUNTS, k);
     end
+
+    fabric_reset_while_queued();
+    capture_mode();
   endtask
 
   // REVIEW CASES
@@ -2041,6 +2191,31 @@ module mle_tb;
     check_empty();
   endtask
 
+  // Appends to the priority list queued to passes that go on into a long
+  // overflow list, so that the first overflow rows can keep the append's
+  // half busy when the priority list ends. Every new entry must be found.
+  task automatic models_queued_before_overflow();
+    bit [7:0] handle;
+    for (int i = 0; i < 40; i++)
+      append_ok(persistent_entry(tagged_bits(16'hA050, i), 0), handle);
+    for (int i = 0; i < 64; i++)
+      append_ok(persistent_entry(tagged_bits(16'hA051, i), 1), handle);
+    settle();
+    traffic(SOURCE_WORKLOAD, 0, 0);
+    for (int i = 0; i < 48; i++) begin
+      longint seen = accept_count;
+      entry_t e = use_once_entry(tagged_bits(16'hA052, i), 0);
+      wait (accept_count > seen);
+      wait_clk((i * 11) % 97);
+      append_ok(e, handle);
+      send_for(e);
+    end
+    traffic_off();
+    settle();
+    check_counts();
+    core_reset_pulse(40.0);
+  endtask
+
   task automatic test_models();
     models_end_of_list(0);
     models_end_of_list(192);
@@ -2050,6 +2225,7 @@ module mle_tb;
     models_null_then_short();
     models_segment_reuse();
     models_freed_no_headers();
+    models_queued_before_overflow();
   endtask
 
   // EDGES
@@ -2154,6 +2330,108 @@ module mle_tb;
       drain();
     end
     edges_teardown();
+  endtask
+
+  // FIT ARITHMETIC
+
+  // Lengths that take an entry's offset to a power-of-two boundary or one
+  // byte short of it, to the end of the buffer or past 2^32, and to either
+  // side of the minimum free size. They drive long carry and propagate runs
+  // through the fit, minimum and offset sums at every bit position. A probe
+  // leaves less than the minimum free size, by up to 64 KB, and so unlinks.
+  function automatic bit [31:0] edge_length(entry_t e, bit probe);
+    bit [31:0] room;
+    bit [31:0] mask;
+    bit [31:0] step;
+    room = (e.offset > e.length) ? 32'd0 : e.length - e.offset;
+    mask = (32'd1 << $urandom_range(1, 31)) - 1;
+    step = $urandom_range((1 << $urandom_range(1, 16)) - 1);
+    if (probe)
+      return room - e.min_free + 1 + step;
+    case ($urandom_range(11))
+      0, 1:    return (mask & ~e.offset) + 1;
+      2, 3:    return mask & ~e.offset;
+      4:       return room - $urandom_range(1);
+      5:       return room + 1;
+      6:       return -e.offset + $urandom_range(2) - 1;
+      7:       return room - e.min_free;
+      8:       return room - e.min_free - step;
+      9, 10:   return $urandom_range(4096);
+      default: return 0;
+    endcase
+  endfunction
+
+  // Locally managed targets with a source wildcard and a shared buffer, so
+  // that an APPEND rewrites few staging registers
+  function automatic entry_t fit_target(int index);
+    entry_t e = persistent_entry({32'hF170_0000, 32'(index)}, 0);
+    e.any_source = 1;
+    e.source = 0;
+    e.buffer = 40'h12_3456_0000;
+    e.tag = 24'hF17000;
+    e.local_managed = 1;
+    e.offset = $urandom;
+    e.length = ($urandom_range(1) == 0) ? 32'hFFFF_FFFF : e.offset + $urandom_range(~e.offset);
+    e.min_free = $urandom;
+    return e;
+  endfunction
+
+  // Filler entries in the overflow list make every pass 128 rows long, so
+  // that every batch holds 48 headers. Each round tops the targets up to 16
+  // with no headers about, which makes every APPEND direct and short, and
+  // then queues runs of headers on one target until few targets are left, so
+  // that most slots see an offset that the slot ahead has just moved, in
+  // either half of a row. Probes mostly follow such a move, because each
+  // costs a target. The lengths follow a copy of the targets that is updated
+  // header by header.
+  task automatic fit_rounds(int rounds);
+    entry_t   shadow[$];
+    header_t  h;
+    int       target;
+    bit       moved;                     // the last header advanced the target
+    int       index;
+    bit [7:0] handle;
+    for (int i = 0; i < 240; i++)
+      append_ok(persistent_entry(tagged_bits(16'hF1F0, i), 1), handle);
+    index = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = model.count(0); i < 16; i++) begin
+        append_ok(fit_target(index), handle);
+        index++;
+      end
+      shadow.delete();
+      foreach (model.lists[0][i])
+        shadow.push_back(model.lists[0][i]);
+      target = 0;
+      moved = 0;
+      for (int i = 0; i < 480 && shadow.size() >= 4; i++) begin
+        if ($urandom_range(3) == 0 || target >= shadow.size()) begin
+          target = $urandom_range(shadow.size() - 1);
+          moved = 0;
+        end
+        h = header_for(shadow[target], 0);
+        h.length = edge_length(shadow[target], $urandom_range(moved ? 4 : 15) == 0);
+        send(h);
+        moved = 0;
+        if (mle_model::entry_matches(shadow[target], h)) begin
+          if (mle_model::unlinks(shadow[target], h)) begin
+            shadow.delete(target);
+          end
+          else begin
+            shadow[target].offset = shadow[target].offset + h.length;
+            moved = 1;
+          end
+        end
+      end
+      drain();
+    end
+  endtask
+
+  task automatic test_fit();
+    fit_rounds(150);
+    settle();
+    check_counts();
+    core_reset_pulse(40.0);
   endtask
 
   // RANDOM
@@ -2275,20 +2553,90 @@ module mle_tb;
     traffic_off();
   endtask
 
+  // TEST PROCESSES
+
+  // Every test runs in a process of its own, started by number. Verilator
+  // builds each process as one coroutine with every task it calls copied
+  // in, and one process holding all tests is far too slow to compile.
+  int started = -1;
+  bit finished = 1'b0;
+
+  initial begin
+    wait (started == 0);
+    test_workload();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (started == 1);
+    test_mbist();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (started == 2);
+    test_resets();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (started == 3);
+    test_review();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (started == 4);
+    test_review_full();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (started == 5);
+    test_review2();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (started == 6);
+    test_models();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (started == 7);
+    test_random();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (started == 8);
+    test_fit();
+    finished = 1'b1;
+  end
+
   task automatic run_test();
-    drift = drift || test_name inside {"resets", "review2", "random", "models"};
-    power_on(test_name == "resets");
+    int number;
     case (test_name)
-      "workload":    test_workload();
-      "mbist":       test_mbist();
-      "resets":      test_resets();
-      "review":      test_review();
-      "review_full": test_review_full();
-      "review2":     test_review2();
-      "models":      test_models();
-      "random":      test_random();
-      default:       fail("unknown test");
+      "workload":    number = 0;
+      "mbist":       number = 1;
+      "resets":      number = 2;
+      "review":      number = 3;
+      "review_full": number = 4;
+      "review2":     number = 5;
+      "models":      number = 6;
+      "random":      number = 7;
+      "fit":         number = 8;
+      default:       number = -1;
     endcase
+    if (number < 0) begin
+      fail("unknown test");
+      return;
+    end
+    drift = drift || test_name inside {"resets", "review2", "random", "models", "fit"};
+    power_on(test_name == "resets");
+    started = number;
+    wait (finished);
     traffic_off();
   endtask
 

@@ -106,9 +106,27 @@ module mle_tb_ahb (
 
   // PIPELINED TRANSFERS
 
+  // Callers hand their queue to this one process, because Verilator copies
+  // a task that waits on a clock into every caller, and hundreds of copies
+  // of the bus sequence make the bench slow to compile.
+  bit run_request = 1'b0;
+
+  task automatic run();
+    run_request = 1'b1;
+    wait (!run_request);
+  endtask
+
+  initial begin
+    forever begin
+      wait (run_request);
+      transfer();
+      run_request = 1'b0;
+    end
+  end
+
   // Runs the queued transfers back to back. Address phase signals change
   // after the edge, responses are sampled at the edge.
-  task automatic run();
+  task automatic transfer();
     int next;
     int ap;
     int dp;

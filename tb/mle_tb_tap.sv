@@ -99,21 +99,76 @@ module mle_tb_tap (
   endtask
 
   // Scans n bits from Run-Test/Idle, or from Test-Logic-Reset, and returns
-  // to Run-Test/Idle.
+  // to Run-Test/Idle. One process makes every scan, for the same reason as
+  // in the register port driver.
+  bit        scan_request = 1'b0;
+  bit        scan_instruction;
+  int        scan_length;
+  bit [63:0] scan_data_in;
+  bit [63:0] scan_data_out;
+
   task automatic scan(bit instruction, int n, bit [63:0] data_in, output bit [63:0] data_out);
+    scan_instruction = instruction;
+    scan_length = n;
+    scan_data_in = data_in;
+    scan_request = 1'b1;
+    wait (!scan_request);
+    data_out = scan_data_out;
+  endtask
+
+  initial begin
     bit unused;
     bit bit_out;
-    if (state == RESET)
+    forever begin
+      wait (scan_request);
+      if (state == RESET)
+        step(1'b0, 1'b0, unused);
+      step(1'b1, 1'b0, unused);
+      if (scan_instruction)
+        step(1'b1, 1'b0, unused);
       step(1'b0, 1'b0, unused);
+      step(1'b0, 1'b0, unused);
+      scan_data_out = 0;
+      for (int i = 0; i < scan_length; i++) begin
+        step(i == scan_length - 1, scan_data_in[i], bit_out);
+        scan_data_out[i] = bit_out;
+      end
+      step(1'b1, 1'b0, unused);
+      step(1'b0, 1'b0, unused);
+      scan_request = 1'b0;
+    end
+  end
+
+  // The same scan with a stop in Pause after the first `split` bits, or
+  // straight from Capture to Exit1 and a Pause when split is 0. Bits are
+  // shifted across the pause as if it were not there.
+  task automatic paused_scan(bit instruction, int n, int split, bit [63:0] data_in,
+                             output bit [63:0] data_out);
+    bit unused;
+    bit bit_out;
     step(1'b1, 1'b0, unused);
     if (instruction)
       step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
-    step(1'b0, 1'b0, unused);
     data_out = 0;
+    if (split == 0) begin
+      step(1'b1, 1'b0, unused);
+      step(1'b0, 1'b0, unused);
+      step(1'b1, 1'b0, unused);
+      step(1'b0, 1'b0, unused);
+    end
+    else begin
+      step(1'b0, 1'b0, unused);
+    end
     for (int i = 0; i < n; i++) begin
-      step(i == n - 1, data_in[i], bit_out);
+      step(i == n - 1 || i == split - 1, data_in[i], bit_out);
       data_out[i] = bit_out;
+      if (i == split - 1 && i != n - 1) begin
+        repeat (3)
+          step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+      end
     end
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
