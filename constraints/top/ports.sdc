@@ -11,6 +11,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
+# CLOCK SLEW
+# The kit's clock pins are held to 60 ps at typical, and the tree is built to
+# meet that at the slow corner.
+set_max_transition 60 -clock_path [all_clocks]
+
 # DRIVERS
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk hclk tck}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rst_n hresetn trst_n}]

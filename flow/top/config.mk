@@ -80,8 +80,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/legal_checks.tcl
 
 # CLOCK TREE
 # The tile's tree uses BUFx12, which meets the clock-path slew limit with
-# half the input load of BUFx24.
+# half the input load of BUFx24. Obstruction-aware buffering moved branch
+# buffers off the north tiles to beyond the die edge, where detailed
+# placement could not reach them (DPL-0036), so it is left off.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
