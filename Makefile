@@ -10,18 +10,28 @@ export TMPDIR := /tmp
 all: tile-place top-place
 
 # CONTINUOUS INTEGRATION
-ci: function tile-ci top-ci-synth xprop xprop-selftest
+ci: function tile-ci top-ci-placed xprop xprop-selftest
 
 function:
-	signoff run signoff/mle_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tile_function -j 4
-	signoff run signoff/mle_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function -j 8
+	signoff run signoff/mle_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile_function -j 4
+	signoff run signoff/mle_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function -j 8
 
 # SIGN-OFF
-# Every level from a clean checkout, then the sign-off command and the
-# project's own checks. The top's routing stages are not written yet, so its
-# sign-off run reports what is missing.
-signoff: tile-signoff tile-views top-place top-timing xprop
-	signoff run signoff/mle_top.toml --out $(BUILD)/signoff/mle_top -j 8
+# Every level from a clean checkout to GDS, the sign-off command at both
+# levels and the project's own checks. A miss does not stop the rest, so
+# that every figure is made, but the target fails.
+SIGNOFF_OWN_CHECKS := scan-chains-tile scan-chains-top measure-tile measure-top flat-timing measure-cases \
+	scan-sim-tile scan-sim-top scan-sim-cases mbist-netlist xprop-final top-grid-ir top-grid-ir-cases \
+	xprop xprop-selftest
+
+signoff:
+	$(MAKE) tile-gds tile-views tile-clock-slew
+	$(MAKE) top-gds top-images top-sram-views
+	status=0; \
+	signoff run signoff/mle_tile.toml --out $(BUILD)/signoff/mle_tile -j 8 || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
+	signoff run signoff/mle_top.toml --out $(BUILD)/signoff/mle_top -j 8 || status=1; \
+	exit $$status
 
 # PROTOCOL MODELS
 model:
@@ -52,16 +62,20 @@ $(TILE_PLACED_VIEWS)/mle_tile_%.lib: $(BUILD)/tile/results/3_place.odb flow/tile
 
 $(TILE_PLACED_VIEWS)/mle_tile.lef: $(TILE_PLACED_VIEWS)/mle_tile_slow.lib
 
-.PHONY: tile-views-placed top-ci-synth
+.PHONY: tile-views-placed
 tile-views-placed: $(TILE_PLACED_VIEWS)/mle_tile.lef $(TILE_PLACED_VIEWS)/mle_tile_slow.lib \
 	$(TILE_PLACED_VIEWS)/mle_tile_typ.lib $(TILE_PLACED_VIEWS)/mle_tile_fast.lib
 
-# The top in CI: synthesis against the placed tile's views, then the early
-# checks on the synthesized netlist.
-top-ci-synth: tile-views-placed
-	$(MAKE) top-synth top-sram-views TOP_TILE_LEF=$(TILE_PLACED_VIEWS)/mle_tile.lef \
-	    TOP_TILE_SLOW_LIB=$(TILE_PLACED_VIEWS)/mle_tile_slow.lib TOP_TILE_FAST_LIB=$(TILE_PLACED_VIEWS)/mle_tile_fast.lib
-	signoff run signoff/mle_top.toml --early $(BUILD)/top/results/1_2_yosys.v --out $(BUILD)/signoff/ci_top_early \
+# The top in CI: through placement against the placed tile's views, with
+# its floorplan, SLVT and feed-point checks, their bad inputs and the early
+# sign-off checks.
+TOP_PLACED_VIEWS_VARS = TOP_TILE_LEF=$(TILE_PLACED_VIEWS)/mle_tile.lef \
+	TOP_TILE_SLOW_LIB=$(TILE_PLACED_VIEWS)/mle_tile_slow.lib TOP_TILE_FAST_LIB=$(TILE_PLACED_VIEWS)/mle_tile_fast.lib
+
+.PHONY: top-ci-placed
+top-ci-placed: tile-views-placed
+	$(MAKE) top-place top-sram-views top-checks top-cases $(TOP_PLACED_VIEWS_VARS)
+	signoff run signoff/mle_top.toml --early $(BUILD)/top/results/3_place.odb --out $(BUILD)/signoff/ci_top_early \
 	    -D tile_views=$(TILE_PLACED_VIEWS)
 
 FORCE:

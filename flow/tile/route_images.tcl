@@ -8,6 +8,10 @@ gui::set_display_controls "Instances/Physical/*" visible false
 
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set width 600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
 
 if {[info exists ::env(CONGESTION)]} {
     # CONGESTION VIEW
@@ -17,7 +21,7 @@ if {[info exists ::env(CONGESTION)]} {
     global_route -allow_congestion
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing ShowLegend 1
-    save_image -area $area -width 800 $::env(CONGESTION)
+    save_image -area $area -width [expr {$width * 4 / 3}] $::env(CONGESTION)
 } else {
     # ROUTED VIEW
     gui::set_display_controls "Layers/*" visible true
@@ -25,6 +29,6 @@ if {[info exists ::env(CONGESTION)]} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/*" visible true
-    save_image -area $area -width 600 $::env(IMAGE)
+    save_image -area $area -width $width $::env(IMAGE)
 }
 exit

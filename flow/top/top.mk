@@ -131,6 +131,21 @@ $(TOP_BUILD)/mle_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/top/picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 	test -s $@
 
+# The GUI stays open on a script error, hence the time limit.
+TOP_IMAGE = QT_QPA_PLATFORM=offscreen timeout 900 $(TOP_ORFS_ROUTE) run OR_ARGS=-gui \
+	RUN_SCRIPT=$(CURDIR)/flow/tile/route_images.tcl IMAGE_WIDTH=1200
+
+$(TOP_BUILD)/mle_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/tile/route_images.tcl
+	DATABASE=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ $(TOP_IMAGE) RUN_LOG_NAME_STEM=routed_image
+	test -s $@
+
+$(TOP_BUILD)/mle_top_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/tile/route_images.tcl
+	DATABASE=$(CURDIR)/$< CONGESTION=$(CURDIR)/$@ $(TOP_IMAGE) RUN_LOG_NAME_STEM=congestion_image
+	test -s $@
+
+.PHONY: top-images
+top-images: $(TOP_BUILD)/mle_top_routed.png $(TOP_BUILD)/mle_top_congestion.png
+
 .PHONY: top-sram-views top-image
 top-sram-views: $(TOP_BUILD)/views/fakeregfile_128x64.lib $(TOP_BUILD)/views/fakeram_256x64.lib
 top-image: $(TOP_BUILD)/mle_top_placed.png
