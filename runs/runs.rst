@@ -82,6 +82,27 @@ Overflow and DRC count only once a run has routed.
      - 79,673 (with macros)
      - 25,211
 
+   * - tile_route_3
+     - da1d0f7
+     - sign-off (SPEF)
+     - +1.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 5,360
+     - 33,113 synthesized
+   * - top_route_1
+     - 2250c66
+     - sign-off (SPEF)
+     - -44.2
+     - -638.6
+     - -8.7 (func)
+     - 0
+     - 0
+     - 4,964 (own cells)
+     - 22,799 synthesized
+
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
 SRAMs as placed macros. The run top_place_1 used a placeholder view of the tile

@@ -68,7 +68,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist", "capture"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.3552]
 
 [[timing.port]]
 name = "scan_en"
@@ -127,7 +127,77 @@ reason = "scan flops, clock gate test inputs, chain stitching and lockup latches
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where a chain passes from hclk to clk flops, open while hclk is low"
+reason = "lockup latches where a chain passes between clk and hclk flops, open while their clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[3]", "res_data[4]", "res_data[5]", "res_data[6]",
+    "res_data[7]", "res_data[40]", "res_data[41]", "res_data[42]",
+    "res_data[43]", "res_data[44]", "res_data[45]", "res_data[46]",
+    "res_data[47]", "res_data[48]", "res_data[49]", "res_data[50]",
+    "res_data[51]", "res_data[52]", "res_data[53]", "res_data[54]",
+    "res_data[55]", "res_data[56]", "res_data[57]", "res_data[58]",
+    "res_data[59]", "res_data[60]", "res_data[61]", "res_data[62]",
+    "res_data[63]", "res_data[104]", "res_data[105]", "res_data[106]",
+    "res_data[107]", "res_data[108]", "res_data[109]", "res_data[110]",
+    "res_data[111]", "res_data[112]", "res_data[113]", "res_data[114]",
+    "res_data[115]", "res_data[116]", "res_data[117]", "res_data[118]",
+    "res_data[119]", "res_data[120]", "res_data[121]", "res_data[122]",
+    "res_data[123]", "res_data[124]", "res_data[125]", "res_data[126]",
+    "res_data[127]"]
+reason = "reserved bits of the result word, 0 by the interface specification (Result format)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave without burst support needs only htrans[1], which tells NONSEQ and SEQ from IDLE and BUSY"
+
+# CROSSINGS
+# In capture the resets come straight from the pins (test_mode bypasses
+# their synchronizers), and the tester moves them only between capture
+# pulses.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "hresetn", "trst_n", "core_reset_n"]
+reason = "test_mode bypasses the reset synchronizers in capture, and the tester changes the resets only with the clocks stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_busy", "mbist_done", "mbist_fail", "mbist_fail_mask", "u_ahb.command_ack_core", "u_ahb.command_requested", "u_ahb.mbist_ack_core", "u_ahb.mbist_requested", "u_tap.start_ack_core", "u_tap.start_requested"]
+reason = "request, acknowledge and MBIST status levels of the command, MBIST and TAP handshakes, each into a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_reset_fabric.stage1", "u_reset_fabric.stage2"]
+reason = "fabric reset, asserted asynchronously and released through the hclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage1", "u_reset_core.stage2", "u_reset_core_h.stage1", "u_reset_core_h.stage2", "u_reset_result.stage1", "u_reset_result.stage2"]
+reason = "core reset, asserted asynchronously and released through the clk and hclk reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n"]
+reason = "the synchronized core reset, released into the TAP's tck domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reply_free", "u_ahb.reply_counts", "u_ahb.reply_handle", "u_ahb.reply_code", "u_ahb.send_op[0]", "u_ahb.send_list", "u_ahb.send_buffer", "u_ahb.send_fields"]
+reason = "command and reply fields held by the sender from before its request until the acknowledge, and taken by the receiver only on its synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, which clears the TAP flops directly and is released while TMS is high, so the controller stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_hclk"]
+reason = "scan path only: scan_en is 0 outside shift, and in shift clk and hclk are one clock and the latch holds for half a period"
 
 # SUPPLY
 # Three feed points, 6 um apart, along the M9 strap under each 16 um bump of

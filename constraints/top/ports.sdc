@@ -45,15 +45,10 @@ set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # SCAN AND TEST
 # The tester reaches the chains through the chip's pads and test multiplexers,
-# which take 40% of the shift cycle on each side. Outside shift nobody strobes
-# scan_out, so it is timed to the pin only.
+# which take 40% of the cycle on each side.
 set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-if {$mode eq "shift"} {
-    set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
-} else {
-    set_output_delay {*}$outside -max 0 [get_ports {scan_out[*]}]
-}
+set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # The tester changes scan_en and test_mode only with the clocks stopped, so

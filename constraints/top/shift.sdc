@@ -30,13 +30,16 @@ set_clock_uncertainty -hold [expr {8 + $port_skew}] -from [get_clocks hclk] -to 
 # CROSSINGS
 source constraints/top/crossings.sdc
 
-# SYNCHRONIZERS
-# The two clocks are one here, but the request synchronizers between them
-# still sample asynchronously, as in func: one core cycle and no hold check.
-# Their first stages are the only flops that take D across the clocks in
-# shift, since every scan flop takes SI.
-set sync_inputs [get_pins {*u_sync*stage1*/D}]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -through $sync_inputs -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -through $sync_inputs -to [get_clocks clk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -through $sync_inputs -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -through $sync_inputs -to [get_clocks hclk]
+# FUNCTIONAL CROSSINGS
+# The two clocks are one here, but every scan flop takes SI, so the
+# functional paths between clk and hclk flops carry nothing. The scan links
+# between the clocks start at lockup latches, which stay timed. The only
+# flops that still take D across the clocks are synchronizer first stages,
+# which sample asynchronously as in func. The flop paths are timed in func,
+# mbist and capture, and here bounded by one shift cycle with no hold check.
+set hclk_flops [all_registers -clock hclk -edge_triggered]
+set clk_flops [all_registers -clock clk -edge_triggered]
+set_max_delay $clk_period -ignore_clock_latency -from $hclk_flops -to [get_clocks clk]
+set_false_path -hold -from $hclk_flops -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $clk_flops -to [get_clocks hclk]
+set_false_path -hold -from $clk_flops -to [get_clocks hclk]
