@@ -1,5 +1,7 @@
 # SRAM CLOCKS ON THE LEAVES
-# Each SRAM clock pin joins the nearest leaf of its clock's register tree.
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the
+# input of the nearest leaf buffer of its clock's register tree, so that it
+# sees the leaf's latency without loading the leaf.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -8,10 +10,15 @@ foreach inst [$block getInsts] {
         lappend leaves [list $inst $x $y [clock_root [$inst findITerm A]]]
     }
 }
+set srams [dict create]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name root
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set box [$iterm getBBox]
+    dict lappend srams [list $inst_name $root] $pin_name
+}
+dict for {key pin_names} $srams {
+    lassign $key inst_name root
+    set inst [$block findInst $inst_name]
+    set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -28,11 +35,21 @@ foreach entry $::sram_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "no $root leaf for $inst_name/$pin_name"
+        error "no $root leaf for $inst_name"
     }
-    $iterm connect [[$best findITerm Y] getNet]
-    puts "CTS: $inst_name/$pin_name on [$best getName], [expr {$best_distance / 1000.0}] um away"
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_[string map {. _} $inst_name]]
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_sram_[string map {. _} $inst_name]]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $net
+    }
+    $buffer setLocation [expr {$pin_x - [[$best getMaster] getWidth] / 2}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts "CTS: $inst_name on its own buffer beside [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
+global_connect
 
 # SCAN LINKS BY CLOCK LEAF
 # With the 5% clock derates a link between two leaves of the tree loses most
