@@ -1,7 +1,7 @@
 top_route_1: the top through scan, clock tree, routing and GDS
 ==============================================================
 
-Commit 2250c66, ``make top-gds`` after the tile's tile_route_3, on 4 threads
+Commit 2250c66 with the SRAM clock script of b4867db, ``make top-gds`` after the tile's tile_route_3, on 4 threads
 to placement and 8 from the clock tree on (about 100 minutes, of which
 detailed routing took 78), then a whole sign-off run with ``-j 10`` (about
 25 minutes). The layout is the first top routed to GDS.
