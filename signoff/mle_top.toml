@@ -119,10 +119,10 @@ model = ["model/macros/fakeram_256x64.v"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, clock gate test inputs, chain stitching and lockup latches are added by the flow after synthesis"
+reason = "scan flops, clock gate test inputs, chain stitching and lockup latches are added by the flow after synthesis; the tiles' scan inputs are tied low in the RTL and joined into the chains by the flow, and a tile reads them only with scan_en high"
 
 [[allow]]
 what = "latch"

@@ -9,7 +9,15 @@ create_clock -name tck -period $tck_period [get_ports tck]
 # MODE
 set mode func
 # functional mode, with the reset synchronizers in use
-set_case_analysis 0 [get_ports test_mode]
+if {![info exists ::env(TEST_MODE_FREE)]} {
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    # The flow leaves test_mode free so that its port and the reset bypass
+    # nets behind it get buffers: held constant they are skipped by the
+    # repair. test_mode changes only with the clocks stopped (see the
+    # interface constraints), so its fan-out gets that long.
+    set_max_delay 5000 -from [get_ports test_mode]
+}
 if {![info exists ::env(SCAN_EN_FREE)]} {
     # The flow leaves scan_en free so that the shift paths get hold repair too.
     set_case_analysis 0 [get_ports scan_en]

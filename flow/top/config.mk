@@ -13,6 +13,8 @@ export SDC_FILE = $(REPO)/constraints/top/func.sdc
 export TOP_SDC = $(SDC_FILE)
 # the flow times scan_en in func, see func.sdc
 export SCAN_EN_FREE = 1
+# and test_mode, so that its nets get buffers, see func.sdc
+export TEST_MODE_FREE = 1
 
 # MACROS
 # The tile's abstract and per-corner views come from the tile flow.

@@ -96,8 +96,13 @@ foreach name $tiles {
 odb::dbBlockage_create $block [expr {$rows_east - round(20 * $dbu)}] $south_top $rows_east $north_bottom
 
 # LIST SRAMS
-# Two columns at the west edge, entry half 0 north of the spine and half 1
+# Two columns in the west region, entry half 0 north of the spine and half 1
 # south of it. Their pins are on one edge, which is mirrored to face east.
+# The stacks draw about 2.7 times the tiles' power density. At the west edge
+# they lay west of the first bump column and dropped 2.3% at sign-off
+# (top_route_1), so they are centred on that column, where a VDD and a VSS
+# M9 strap of its bumps pass over them. The bump array is the one that the
+# power grid builds, centred on the die.
 lassign [master_size fakeregfile_128x64] sram_width sram_height
 set srams [instances_of fakeregfile_128x64]
 if {[llength $srams] != 8} {
@@ -107,10 +112,19 @@ set column_gap 4.32
 set stack_gap 1.08
 # the header pins enter between the two stacks
 set spine_gap 8.64
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set bump_columns [expr {int(($die_width - $::env(BUMP_SIZE)) / $::env(BUMP_PITCH)) + 1}]
+set bump_x [expr {($die_width - ($bump_columns - 1) * $::env(BUMP_PITCH)) / 2}]
+set stacks_width [expr {2 * $sram_width + $column_gap}]
+set stacks_left [expr {max($core_left + 1.08, round(($bump_x - $stacks_width / 2) / 0.216) * 0.216)}]
+if {$stacks_left + $stacks_width > $core_left + $::env(WEST_WIDTH) - 10} {
+    error "list SRAM stacks end at [expr {$stacks_left + $stacks_width}] um, too near the tiles"
+}
+puts "macro_place: list SRAM stacks from x = $stacks_left um, bump column at $bump_x um"
 foreach name $srams index {0 1 2 3 4 5 6 7} {
     set column [expr {$index % 2}]
     set level [expr {($index % 4) / 2}]
-    set x [expr {$core_left + 1.08 + $column * ($sram_width + $column_gap)}]
+    set x [expr {$stacks_left + $column * ($sram_width + $column_gap)}]
     set offset [expr {$spine_gap / 2 + $level * ($sram_height + $stack_gap)}]
     if {$index < 4} {
         set y [expr {$spine_y + $offset}]

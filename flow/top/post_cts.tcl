@@ -51,6 +51,13 @@ dict for {key pin_names} $srams {
 }
 global_connect
 
+# CLOCK NET SLEW
+# See clock_split.tcl. The target leaves room under the 60 ps clock-path
+# limit for the difference between the placement estimate and the routed
+# wires.
+source $::env(TOP_FLOW)/clock_split.tcl
+clock_split 40 $::env(CTS_BUF_LIST) clkbuf_split
+
 # SCAN LINKS BY CLOCK LEAF
 # With the 5% clock derates a link between two leaves of the tree loses most
 # of its hold slack, so each chain part now visits its flops leaf by leaf.

@@ -1,9 +1,10 @@
 # CHAIN PLAN
 # Chains 0 to 7 take the north tile row and 8 to 15 the south row. Each runs
 # out along its row through one tile chain in each tile and back through
-# another, and ends at its scan_out pin on the west edge. Each also gets an
-# equal share of the top's flops, taken from its half of the die in strips
-# west to east, and visits them where its outward run passes the strip. The
+# another, and ends at a buffer beside its scan_out pin on the west edge.
+# Each also gets an equal share of the top's flops, taken from its half of
+# the die in strips west to east, and visits them where its outward run
+# passes the strip. The
 # clk flops of a share come first, then its hclk flops, with a lockup latch
 # at each change of clock. The plan is made again after the clock tree, when
 # the flops of each share are ordered by clock leaf.
@@ -286,16 +287,31 @@ proc scan_stitch {by_leaf} {
             set output [$tile findITerm "scan_out\[$index\]"]
             set net [scan_output $tile "scan_out\[$index\]"]
         }
-        set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-        if {$port_net ne $net} {
+        # scan output buffer beside its pin, so that the pin has a driver of
+        # the top's own rather than a tile's scan output across the die
+        set out_buffer [$block findInst scan_out_buffer_$chain]
+        if {$out_buffer eq "NULL"} {
+            set port [$block findBTerm "scan_out\[$chain\]"]
+            set port_net [$port getNet]
             foreach iterm [$port_net getITerms] {
                 if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
                     odb::dbInst_destroy [$iterm getInst]
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm disconnect
                 }
             }
+            set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+            [$out_buffer findITerm Y] connect $port_net
+            set pin_box [[lindex [$port getBPins] 0] getBBox]
+            $out_buffer setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
+            $out_buffer setPlacementStatus PLACED
+            [$out_buffer findITerm A] connect [odb::dbNet_create $block scan_out_unbuffered_$chain]
+        }
+        set end_net [[$out_buffer findITerm A] getNet]
+        if {$end_net ne $net} {
             $output disconnect
             scan_release $net
-            $output connect $port_net
+            $output connect $end_net
         }
         lappend lengths [llength $group]
     }

@@ -40,8 +40,9 @@ TOP_FLOORPLAN_INPUTS = flow/top/macro_place.tcl flow/top/pins.tcl flow/top/scan_
 	flow/top/pdn.tcl flow/top/wire_rc.tcl
 TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/scan_stitch.tcl flow/top/scan_plan.tcl flow/top/placed_checks.tcl \
 	flow/top/legal_checks.tcl
-TOP_CTS_INPUTS = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/hold_fix.tcl
+TOP_CTS_INPUTS = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/hold_fix.tcl flow/top/clock_split.tcl
 TOP_ROUTE_INPUTS =
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/hold_fix.tcl
 TOP_FINISH_INPUTS = flow/top/final_report_pre.tcl flow/top/final_report_post.tcl
 
 # $(1) stamp, $(2) config sections, $(3) files. The stamp is rewritten only
@@ -95,8 +96,19 @@ $(TOP_STAMPS)/route.sha: top-force
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(TOP_ORFS_ROUTE) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS_ROUTE) do-5_2_route
+
+# The ECO stage reads the routed database and writes the filled one in place
+# of the flow's fill stage, see eco.tcl.
+$(TOP_STAMPS)/eco.sha: top-force
+	$(call top_stamp,$@,ECO,$(TOP_ECO_INPUTS))
+
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/eco.sha
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc
 
 $(TOP_STAMPS)/finish.sha: top-force
 	$(call top_stamp,$@,FINISH,$(TOP_FINISH_INPUTS))
