@@ -49,7 +49,8 @@ output_ns = [0.0, 1.0]
 
 # The tester reaches the chains through the chip's pads and test multiplexers,
 # which take 40% of the clk period on each side. Outside shift nobody strobes
-# scan_out. scan_en and test_mode change only with the clocks stopped.
+# scan_out, which then keeps a nominal 5% of the cycle. scan_en and
+# test_mode change only with the clocks stopped.
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -68,7 +69,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist", "capture"]
-output_ns = [0.0, 0.3552]
+output_ns = [0.0, 0.0444]
 
 [[timing.port]]
 name = "scan_en"

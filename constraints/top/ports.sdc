@@ -45,10 +45,17 @@ set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # SCAN AND TEST
 # The tester reaches the chains through the chip's pads and test multiplexers,
-# which take 40% of the cycle on each side.
+# which take 40% of the cycle on each side. It strobes scan_out only in
+# shift. In the other modes scan_out keeps a nominal 5% of the cycle: the
+# tile chains end on lockup latches, which launch on the falling edge, and
+# 40% of the functional cycle would leave them 89 ps to reach the pin.
 set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
+if {$mode eq "shift"} {
+    set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
+} else {
+    set_output_delay {*}$outside -max [expr {0.05 * $clk_period}] [get_ports {scan_out[*]}]
+}
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # The tester changes scan_en and test_mode only with the clocks stopped, so
