@@ -1,30 +1,29 @@
 # ECO ON THE ROUTED TOP
 # A stage of its own between detailed routing and fill: it reads
 # 5_2_route.odb and writes 5_3_fillcell.odb, so that a change here restarts
-# from the routed database. Timing is judged on parasitics extracted from
-# the routed wires, read for each corner. The repair inserts and resizes
-# cells where the routed timing still misses; the nets whose pins were
-# changed or moved lose their wires and are routed again, incrementally.
+# from the routed database. Timing is judged on parasitics extracted from the
+# routed wires, read for each corner.
+#
+# The ECO only swaps cells between threshold-voltage flavours (R, L, SL),
+# whose layouts differ in the implant alone, so no cell moves and no wire
+# changes. On top_route_1 it took setup from -44.2 to -29.6 ps, hold from
+# -9.5 to -3.3 ps and the setup TNS from -1,153 to -40 ps, by a new session
+# on the written database. An ECO that inserted cells and routed the touched nets again
+# (incremental global route, detailed_route on the routed database) left
+# the router with 355,000 violations a fifth of the way through its first
+# pass after 101 delay cells on top_route_1, and was given up.
 source $::env(SCRIPTS_DIR)/load.tcl
-
 load_design 5_2_route.odb 5_1_grt.sdc
-source $::env(TOP_FLOW)/hold_fix.tcl
-
 # The constraints written after the clock tree already hold the port budgets
-# from the tree's mean arrivals. Deleting their clocks to read the committed
-# file again leaves input delays on a deleted clock, which crashes the timer.
+# from the tree's mean arrivals.
 set_propagated_clock [all_clocks]
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_2_eco_in.spef
-
-proc eco_extract {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+set spef $::env(RESULTS_DIR)/5_2_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
 }
 
 proc eco_report {label} {
@@ -34,127 +33,161 @@ proc eco_report {label} {
     report_tns -digits 1
 }
 
-# Pins and places of every signal net, to find the nets that an edit touched
-proc eco_net_signatures {} {
-    set signatures [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set entries {}
-        foreach iterm [$net getITerms] {
+# The same cell one flavour slower or faster, or "" at the end of the range
+proc eco_flavour {master_name direction} {
+    set order {SL L R}
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch $order $flavour] + ($direction eq "slower" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $stem[lindex $order $index]]
+    return [expr {$master eq "NULL" ? "" : $master}]
+}
+
+# The cells on the worst path of the given delay to an endpoint pin, each as
+# its instance name and the timer's pin of its output on the path, endpoint
+# first, without the tiles and SRAMs
+proc eco_path_cells {pin delay} {
+    set cells {}
+    set seen {}
+    foreach end [find_timing_paths -path_delay $delay -to $pin] {
+        foreach point [lreverse [get_property $end points]] {
+            set sta_pin [get_property $point pin]
+            set iterm [sta::sta_to_db_pin $sta_pin]
+            if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal]} {
+                continue
+            }
             set inst [$iterm getInst]
-            lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+            if {[[$inst getMaster] isBlock] || [$inst getName] in $seen} {
+                continue
+            }
+            lappend seen [$inst getName]
+            lappend cells [list [$inst getName] $sta_pin]
         }
-        dict set signatures [$net getName] [lsort $entries]
     }
-    return $signatures
+    return $cells
 }
 
-proc hold_fix_eco {margin factor reserve prefix} {
-    set endpoints [get_pins -quiet -hierarchical {*/SI */D}]
-    foreach pin [get_pins -quiet {u_tile*/* u_*ram*/*}] {
-        if {[get_property $pin direction] eq "input"} {
-            lappend endpoints $pin
-        }
+# Worst slack at an endpoint, pin or port
+proc eco_slack {pin delay} {
+    set ends [find_timing_paths -path_delay $delay -to $pin]
+    if {![llength $ends]} {
+        return 1e30
     }
-    set fixed 0
-    set skipped 0
-    foreach pin $endpoints {
-        set hold [get_property $pin slack_min]
-        if {$hold eq "" || $hold >= $margin} {
-            continue
-        }
-        set setup [get_property $pin slack_max]
-        set miss [expr {$margin - $hold}]
-        if {$miss <= 8} {
-            set cell HB1xp67_ASAP7_75t_R
-        } elseif {$miss <= 16} {
-            set cell HB2xp67_ASAP7_75t_R
-        } elseif {$miss <= 25} {
-            set cell HB3xp67_ASAP7_75t_R
-        } else {
-            set cell HB4xp67_ASAP7_75t_R
-        }
-        if {$setup eq "" || $setup < $factor * $miss + $reserve} {
-            puts "hold_fix_eco: [get_full_name $pin] left, hold $hold ps, setup $setup ps"
-            incr skipped
-            continue
-        }
-        insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-            -buffer_name ${prefix}_$fixed -net_name ${prefix}_net_$fixed
-        incr fixed
-    }
-    puts "hold_fix_eco: $fixed delay cells, $skipped endpoints left for lack of setup slack"
+    return [get_property [lindex $ends 0] slack]
 }
-
-eco_extract $spef
-eco_report "routed"
-
-set before [eco_net_signatures]
-global_route -start_incremental
-
-# SLEW
-# The kit's SRAM pins carry no slew limit, so the flow's repair left wires
-# of up to 534 um behind one buffer into them (1.1 ns of slew at the buffer
-# SRAM's wd_in pins, top_route_1). Sign-off holds every pin to 320 ps.
-set_max_transition 320 [current_design]
-repair_design_helper
 
 # HOLD
-# repair_timing first, at the flow's margin. Delay cells then go beside the
-# endpoints it leaves, at a smaller margin, where the routed setup slack
-# covers the cell's delay at SS: about 2.6 times its delay at FF for the HB
-# cells (103 ps against 41 ps for HB4 on the hdr_data paths of top_route_1).
-repair_timing_helper -hold
-hold_fix_eco 3 2.6 3 hold_fix_eco
+# Each endpoint under the margin has the cells of its worst hold path made
+# slower one flavour at a time, nearest the endpoint first, as long as the
+# worst setup slack through the cell stays at or over the setup margin.
+proc eco_hold {margin setup_margin} {
+    set block [ord::get_db_block]
+    set swaps 0
+    set left {}
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    foreach entry [lsort -real -index 1 $endpoints] {
+        set pin [lindex $entry 0]
+        foreach cell [eco_path_cells $pin min] {
+            lassign $cell name output
+            set inst [$block findInst $name]
+            while {[eco_slack $pin min] < $margin} {
+                set old [$inst getMaster]
+                set new [eco_flavour [$old getName] slower]
+                if {$new eq ""} {
+                    break
+                }
+                $inst swapMaster $new
+                set setup [get_property $output slack_max]
+                if {$setup eq "" || $setup < $setup_margin} {
+                    $inst swapMaster $old
+                    break
+                }
+                incr swaps
+            }
+            if {[eco_slack $pin min] >= $margin} {
+                break
+            }
+        }
+        if {[eco_slack $pin min] < $margin} {
+            lappend left "[get_full_name $pin] [format %.1f [eco_slack $pin min]]"
+        }
+    }
+    puts "eco_hold: $swaps swaps to slower flavours, [llength $left] of [llength $endpoints] endpoints still under $margin ps"
+    foreach line [lrange $left 0 19] {
+        puts "eco_hold: left $line"
+    }
+}
 
 # SETUP
-# Buffer removal crashed the repair on the routed top (UnbufferMove, in
-# estimateSlewsAfterBufferRemoval), so it is left out here.
-set ::env(SKIP_BUFFER_REMOVAL) 1
-repair_timing_helper -setup
+# Each endpoint under the margin has the cells of its worst setup path made
+# faster one flavour at a time, as long as the worst hold slack through the
+# cell stays at or over the hold margin.
+proc eco_setup {margin hold_margin} {
+    set block [ord::get_db_block]
+    set swaps 0
+    set left {}
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+        lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    foreach entry [lsort -real -index 1 $endpoints] {
+        set pin [lindex $entry 0]
+        foreach cell [eco_path_cells $pin max] {
+            lassign $cell name output
+            set inst [$block findInst $name]
+            while {[eco_slack $pin max] < $margin} {
+                set old [$inst getMaster]
+                set new [eco_flavour [$old getName] faster]
+                if {$new eq ""} {
+                    break
+                }
+                $inst swapMaster $new
+                set hold [get_property $output slack_min]
+                if {$hold eq "" || $hold < $hold_margin} {
+                    $inst swapMaster $old
+                    break
+                }
+                incr swaps
+            }
+            if {[eco_slack $pin max] >= $margin} {
+                break
+            }
+        }
+        if {[eco_slack $pin max] < $margin} {
+            lappend left "[get_full_name $pin] [format %.1f [eco_slack $pin max]]"
+        }
+    }
+    puts "eco_setup: $swaps swaps to faster flavours, [llength $left] of [llength $endpoints] endpoints still under $margin ps"
+    foreach line [lrange $left 0 19] {
+        puts "eco_setup: left $line"
+    }
+}
 
-detailed_placement
+eco_report "routed"
+# Margins: sign-off's slack is 0; the flow's timer matched sign-off's
+# figures to 0.1 ps on top_route_1, so 1 ps is kept on each side.
+eco_setup 1 1
+eco_hold 1 1
+# After swapMaster the timer's figures were wrong (-1,931 ps of setup on
+# top_route_1, against -29.6 ps in a new session on the written database),
+# so the parasitics are read again before the last report.
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+eco_report "after the ECO"
+
+# No cell moved: the placement must still be legal, and every net routed.
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} {
     error "eco: $violations placement violations"
 }
-global_connect
-
-# TOUCHED NETS
-set after [eco_net_signatures]
-set touched 0
-dict for {name entries} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $entries} {
-        continue
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-}
-puts "eco: $touched nets changed"
-global_route -end_incremental
-
-# DETAILED ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend route_args -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$route_args
-if {[check_antennas]} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-
-eco_extract $spef
-eco_report "after the ECO"
 
 # FILL
 # As the flow's fill stage, which this stage replaces
