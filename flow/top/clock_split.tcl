@@ -5,7 +5,8 @@
 # 139 ps and 164 ps of slew at the slow corner, by placement estimate,
 # against the clock-path limit of 60 ps). Each clock net whose slowest load
 # is over the target gets its loads cut into groups along the net's longer
-# side, each behind a buffer of its own at the group's centre. A load alone
+# side, each behind a buffer of its own at the group's centre, except the
+# nets on the way to the tiles' clock pins. A load alone
 # in its group gets its buffer halfway from the driver. The passes repeat
 # until no net is over the target or a pass changes nothing.
 
@@ -52,6 +53,45 @@ proc clock_split_nets {} {
     return $nets
 }
 
+# The clock nets on the way from a port to a tile's clock pin
+proc clock_split_macro_nets {nets} {
+    set clock_nets [dict create]
+    foreach net $nets {
+        dict set clock_nets [$net getName] 1
+    }
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "mle_tile"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] || $net eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
+                continue
+            }
+            while {$net ne "NULL" && ![dict exists $found [$net getName]]} {
+                dict set found [$net getName] 1
+                set next "NULL"
+                foreach candidate [$net getITerms] {
+                    if {![$candidate isOutputSignal]} {
+                        continue
+                    }
+                    set driver [$candidate getInst]
+                    foreach pin {A CLK} {
+                        set input [$driver findITerm $pin]
+                        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                            set next [$input getNet]
+                            break
+                        }
+                    }
+                }
+                set net $next
+            }
+        }
+    }
+    return $found
+}
+
 proc clock_split_centre {iterms} {
     set sum_x 0
     set sum_y 0
@@ -74,7 +114,9 @@ proc clock_split_pass {target_ps buffer_cell prefix pass} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_cell]
     set added 0
-    foreach net [clock_split_nets] {
+    set nets [clock_split_nets]
+    set macro_nets [clock_split_macro_nets $nets]
+    foreach net $nets {
         set driver ""
         set loads {}
         foreach iterm [$net getITerms] {
@@ -85,6 +127,12 @@ proc clock_split_pass {target_ps buffer_cell prefix pass} {
             }
         }
         if {![llength $loads]} {
+            continue
+        }
+        # The tiles' clock pins keep the tree builder's branches, which
+        # balance them against the tiles' internal insertion delay: split,
+        # they came 120 ps later than the top's flops (top_route_2).
+        if {[dict exists $macro_nets [$net getName]]} {
             continue
         }
         # slowest load, from the timer

@@ -2,10 +2,35 @@
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the
 # input of the nearest leaf buffer of its clock's register tree, so that it
 # sees the leaf's latency without loading the leaf.
+# Only leaves whose path from the port passes no clock gate serve: in
+# top_route_2 u_list_ram5 was put on a gated leaf, which stopped its clock
+# whenever that gate's registers held (gate-level runs failed, and equiv
+# found its clock pins changed).
+proc clock_gated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
+    if {[string match clkbuf_leaf_* [$inst getName]] && ![clock_gated [$inst findITerm A]]} {
         lassign [$inst getLocation] x y
         lappend leaves [list $inst $x $y [clock_root [$inst findITerm A]]]
     }
