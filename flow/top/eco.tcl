@@ -1,8 +1,12 @@
 # ECO ON THE ROUTED TOP
 # A stage of its own between detailed routing and fill: it reads
-# 5_2_route.odb and writes 5_3_fillcell.odb, so that a change here restarts
-# from the routed database. Timing is judged on parasitics extracted from the
-# routed wires, read for each corner.
+# 5_2_route.odb and writes the list of cell swaps that eco_apply.tcl makes
+# on a fresh copy of it, so that a change here restarts from the routed
+# database. Timing is judged on parasitics extracted from the routed wires,
+# read for each corner. extract_parasitics drops the router's patch wires,
+# so the database of this session is never written: in top_route_2 it was,
+# and sign-off found 14,592 M2 minimum-area faults and wires missing from
+# the GDS.
 #
 # The ECO only swaps cells between threshold-voltage flavours (R, L, SL),
 # whose layouts differ in the implant alone, so no cell moves and no wire
@@ -171,6 +175,10 @@ proc eco_setup {margin hold_margin} {
 }
 
 eco_report "routed"
+set original_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set original_masters [$inst getName] [[$inst getMaster] getName]
+}
 # Margins: sign-off's slack is 0; the flow's timer matched sign-off's
 # figures to 0.1 ps on top_route_1, so 1 ps is kept on each side.
 eco_setup 1 1
@@ -183,15 +191,20 @@ foreach corner {slow fast} {
 }
 eco_report "after the ECO"
 
-# No cell moved: the placement must still be legal, and every net routed.
-set violations [check_placement -verbose]
-if {$violations ne "" && $violations > 0} {
-    error "eco: $violations placement violations"
+# SWAP LIST
+set swaps [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $original_masters $name]} {
+        error "eco: instance $name is new"
+    }
+    if {[dict get $original_masters $name] ne $master} {
+        puts $swaps [list $name $master]
+        incr count
+    }
 }
-
-# FILL
-# As the flow's fill stage, which this stage replaces
-filler_placement $::env(FILL_CELLS)
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+close $swaps
+puts "eco: $count cells to swap"
 file delete $spef

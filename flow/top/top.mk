@@ -42,7 +42,7 @@ TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/scan_stitch.tcl flow/
 	flow/top/legal_checks.tcl
 TOP_CTS_INPUTS = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/hold_fix.tcl flow/top/clock_split.tcl
 TOP_ROUTE_INPUTS =
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/hold_fix.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_apply.tcl
 TOP_FINISH_INPUTS = flow/top/final_report_pre.tcl flow/top/final_report_post.tcl
 
 # $(1) stamp, $(2) config sections, $(3) files. The stamp is rewritten only
@@ -100,12 +100,14 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS_ROUTE) do-5_2_route
 
 # The ECO stage reads the routed database and writes the filled one in place
-# of the flow's fill stage, see eco.tcl.
+# of the flow's fill stage: eco.tcl chooses the swaps, eco_apply.tcl makes
+# them on the database as the router wrote it.
 $(TOP_STAMPS)/eco.sha: top-force
 	$(call top_stamp,$@,ECO,$(TOP_ECO_INPUTS))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/eco.sha
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc
