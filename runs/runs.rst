@@ -102,6 +102,16 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 4,964 (own cells)
      - 22,799 synthesized
+   * - top_route_2
+     - d034bc0
+     - sign-off (SPEF), stopped
+     - -131.4
+     - -1,048
+     - -17.8 (func)
+     - 0
+     - 0
+     - see record
+     - see record
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine

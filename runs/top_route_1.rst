@@ -86,10 +86,10 @@ Detailed routing took 78 minutes on 8 threads: 15,446 violations after the
 first pass, then 2,623, 165, 4 and 0. The routed top is below; the tiles
 show as their abstracts.
 
-.. image:: mle_top_routed.png
+.. image:: mle_top_route_1_routed.png
    :alt: routed top
 
-.. image:: mle_top_congestion.png
+.. image:: mle_top_route_1_congestion.png
    :alt: congestion of the second global route
 
 Sign-off
