@@ -104,7 +104,7 @@ Overflow and DRC count only once a run has routed.
      - 22,799 synthesized
    * - top_route_2
      - d034bc0
-     - sign-off (SPEF), stopped
+     - sign-off (SPEF)
      - -131.4
      - -1,048
      - -17.8 (func)

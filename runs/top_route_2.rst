@@ -74,7 +74,9 @@ it made 634 swaps: hold -25.5 -> -18.8 ps by the flow's constraints, with
 Sign-off and what it found
 --------------------------
 
-The run was stopped after the checks below, once the faults were known.
+The whole run ended ``SIGNOFF FAIL`` with 18 passed; failed: gatesim,
+equiv, rtl, routing, power, ir, drc, lvs, slack, clocks, electrical and
+record. Its figures were not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -89,9 +91,10 @@ The run was stopped after the checks below, once the faults were known.
      - the SRAM clock script took the nearest leaf of ``clk`` for
        ``u_list_ram5``, and that leaf was behind a clock gate. Fixed in
        c2862a3: only ungated leaves serve
-   * - routing, lvs
+   * - routing, lvs, drc
      - 14,592 M2 minimum-area faults, 4,186 corner-spacing faults on M2 to
-       M6; 9 wires missing from the GDS
+       M6; 9 wires missing from the GDS; in the deck's sampled windows
+       20,184 V1 enclosure and 2,173 M2/M3 corner-spacing faults
      - the ECO session wrote its database after ``extract_parasitics``,
        which drops the router's patch wires. Fixed in 8c5f05d: the swaps
        are chosen in one session and made in another on the routed
@@ -123,7 +126,8 @@ The run was stopped after the checks below, once the faults were known.
 
 Passed: lock, design, placement, size, structure (8 latches, 53 constant
 outputs and one unread input listed), grid, bench, parasitics, corners,
-crossings, coverage, macros, exceptions, constrained and sdc (40 of 40).
+crossings, coverage, macros, exceptions, constrained, sdc (40 of 40),
+mutants (1,227 s), levels and goals.
 
 The project's own clock measure on this layout found the worst slew inside
 the tree at 108.4 ps at SS (against 169.0 in top_route_1) with 43 pins over
