@@ -112,6 +112,16 @@ Overflow and DRC count only once a run has routed.
      - 0
      - see record
      - see record
+   * - top_route_3
+     - c2862a3
+     - sign-off (SPEF)
+     - -60.2
+     - -266.9
+     - -5.4 (func)
+     - 0
+     - 0
+     - 4,941 (own cells)
+     - 22,799 synthesized
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
