@@ -100,5 +100,12 @@ Own checks on this layout
   (the tiles' branch is no longer split), and about 50 pins of the tree are
   over 60 ps at SS, up to 111.8 ps outside the tile pins. Insertion at SS: tile clock pins 490.5 to 528.2 ps,
   list SRAMs 816.5 to 842.1 ps, 25 macro clock pins within 351.6 ps.
-* Scan shift simulation, MBIST on the final netlist, four-state run and flat
-  timing on this layout: see the run table and the README for what was run.
+* Scan shift simulation on the final netlists: SCAN PASS, 16 chains of
+  3,712 to 3,721 bits.
+* MBIST on the final netlist: the clean run passes (no macro failing), and
+  the planted stuck-at fault in ``u_list_ram5`` is found (failing macros
+  020). The buffer SRAM coupling case and the four-state run on the final
+  netlist were still running when this record was written and are not
+  counted here.
+* Flat timing across both netlists was not run on this layout; its last run
+  was on top_route_1 (setup -58.3 ps, hold -10.6 ps at SS in func).
