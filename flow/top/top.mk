@@ -38,7 +38,7 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/top/*.v)) $(wildcard constraints/top/*.
 TOP_FLOORPLAN_INPUTS = flow/top/macro_place.tcl flow/top/pins.tcl flow/top/scan_insert.tcl flow/top/clock_root.tcl \
 	flow/top/tapcell.tcl \
 	flow/top/pdn.tcl flow/top/wire_rc.tcl
-TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/scan_stitch.tcl flow/top/scan_plan.tcl flow/top/placed_checks.tcl \
+TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/east_place.tcl flow/top/scan_stitch.tcl flow/top/scan_plan.tcl flow/top/placed_checks.tcl \
 	flow/top/legal_checks.tcl
 TOP_CTS_INPUTS = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/hold_fix.tcl flow/top/clock_split.tcl
 TOP_ROUTE_INPUTS =
