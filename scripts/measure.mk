@@ -171,10 +171,11 @@ MEASURE_CASE_FLAT = DESIGN=mle_tile NETLISTS=$(MEASURE_TILE_RESULTS)/6_final.v M
 	LIBERTY="$(MEASURE_CELLS_slow)" REPORT=$(MEASURE_CASES)/flat.rpt $(MEASURE_STA) scripts/flat_timing.tcl
 
 .PHONY: measure-cases
-measure-cases:
+measure-cases: $(MEASURE)/mle_tile.scandef
 	$(foreach case,chain_lockup chain_sync chain_open chain_wire,\
 	    $(call measure_damage,$(case),$(MEASURE_TILE_RESULTS)/6_final.odb))
 	$(call measure_damage,channel_cell,$(MEASURE_TOP_PLACED))
+	$(call measure_damage,chain_gate,$(MEASURE_TOP_PLACED))
 	$(call measure_case,scan_missing,DATABASE must name a readable file,\
 	    DATABASE=$(MEASURE_CASES)/missing.odb $(MEASURE_CASE_SCAN))
 	$(call measure_case,chain_lockup,not on a lockup latch,\
@@ -187,6 +188,8 @@ measure-cases:
 	    DATABASE=$(MEASURE_CASES)/chain_wire.odb $(MEASURE_CASE_SCAN))
 	$(call measure_case,block_scandef,BLOCK_SCANDEF must name,\
 	    DATABASE=$(MEASURE_TOP_PLACED) $(MEASURE_CASE_SCAN))
+	$(call measure_case,chain_gate,chain 0 breaks after,\
+	    DATABASE=$(MEASURE_CASES)/chain_gate.odb BLOCK_SCANDEF=$(MEASURE)/mle_tile.scandef $(MEASURE_CASE_SCAN))
 	$(call measure_case,clock_tight,over the 40 ps limit,\
 	    MODE_SDC=tests/cases/measure_clock_tight.sdc $(MEASURE_CASE_CLOCK))
 	$(call measure_case,clock_unlimited,set no clock-path slew limit,\

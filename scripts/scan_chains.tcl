@@ -71,11 +71,39 @@ foreach name [dict keys $blocks] {
 }
 
 # LINKS
-# From a net, through buffers and inverters, to the scan inputs it reaches:
+# From a net, through buffers, inverters and test_mode gates, to the scan
+# inputs it reaches:
 # flop SI, latch D, block scan_in and the scan_out ports. Functional loads are
 # passed over.
 proc is_buffer {master} {
     return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
+}
+# An AND gate whose B input comes from the test_mode port, through buffers
+# only, passes the chain on its A input: it holds scan_out low in mission
+# mode.
+proc is_test_gate {inst} {
+    if {![string match AND2* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm B] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "test_mode"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
 }
 proc scan_sinks {net} {
     set sinks {}
@@ -107,7 +135,7 @@ proc scan_sinks {net} {
                 lappend sinks [list flop $iterm]
             } elseif {[string match DLL* [$master getName]] && $pin eq "D"} {
                 lappend sinks [list latch $iterm]
-            } elseif {[is_buffer $master]} {
+            } elseif {[is_buffer $master] || ($pin eq "A" && [is_test_gate $inst])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -294,7 +322,7 @@ foreach bterm [$block getBTerms] {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![is_buffer [$driver getMaster]]} {
+        if {$driver eq "" || !([is_buffer [$driver getMaster]] || [is_test_gate $driver])} {
             break
         }
         set net [[$driver findITerm A] getNet]

@@ -1,7 +1,8 @@
 # CHAIN PLAN
 # Chains 0 to 7 take the north tile row and 8 to 15 the south row. Each runs
 # out along its row through one tile chain in each tile and back through
-# another, and ends at a buffer beside its scan_out pin on the west edge.
+# another, and ends at a gate and a buffer beside its scan_out pin on the
+# west edge.
 # Each also gets an equal share of the top's flops, taken from its half of
 # the die in strips west to east, and visits them where its outward run
 # passes the strip. The
@@ -185,6 +186,22 @@ proc scan_join {iterm net} {
     $iterm connect $net
 }
 
+# The net that carries test_mode: behind the port's input buffer once the
+# ports are buffered, else the port's own
+proc scan_test_mode_net {block} {
+    set net [[$block findBTerm test_mode] getNet]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+            set output [[$iterm getInst] findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                return [$output getNet]
+            }
+        }
+    }
+    return $net
+}
+
 proc scan_output {inst pin} {
     set output [$inst findITerm $pin]
     set net [$output getNet]
@@ -218,6 +235,7 @@ proc scan_stitch {by_leaf} {
     set groups [scan_groups $block $chains]
     set rows [scan_tile_rows $block]
     set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+    set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
     set latches 0
     set lengths {}
     for {set chain 0} {$chain < $chains} {incr chain} {
@@ -288,7 +306,10 @@ proc scan_stitch {by_leaf} {
             set net [scan_output $tile "scan_out\[$index\]"]
         }
         # scan output buffer beside its pin, so that the pin has a driver of
-        # the top's own rather than a tile's scan output across the die
+        # the top's own rather than a tile's scan output across the die.
+        # Ahead of it an AND gate passes the chain only with test_mode high:
+        # in mission mode the pin stays low, as the RTL ties it, rather than
+        # following the last flop of the chain, which has no reset.
         set out_buffer [$block findInst scan_out_buffer_$chain]
         if {$out_buffer eq "NULL"} {
             set port [$block findBTerm "scan_out\[$chain\]"]
@@ -306,8 +327,18 @@ proc scan_stitch {by_leaf} {
             $out_buffer setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
             $out_buffer setPlacementStatus PLACED
             [$out_buffer findITerm A] connect [odb::dbNet_create $block scan_out_unbuffered_$chain]
+            set out_gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+            [$out_gate findITerm Y] connect [[$out_buffer findITerm A] getNet]
+            [$out_gate findITerm B] connect [scan_test_mode_net $block]
+            [$out_gate findITerm A] connect [odb::dbNet_create $block scan_out_ungated_$chain]
+            $out_gate setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
+            $out_gate setPlacementStatus PLACED
         }
-        set end_net [[$out_buffer findITerm A] getNet]
+        set out_gate [$block findInst scan_out_gate_$chain]
+        if {$out_gate eq "NULL"} {
+            error "scan_out\[$chain\] has a buffer but no test_mode gate"
+        }
+        set end_net [[$out_gate findITerm A] getNet]
         if {$end_net ne $net} {
             $output disconnect
             scan_release $net
