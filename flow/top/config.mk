@@ -93,6 +93,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
+# GLOBAL ROUTE
+# Delay cells after the flow's repair on the top registers that tiles feed,
+# see grt_hold.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_hold.tcl
+export TILE_HOLD_MARGIN = 35
+
 # FINISH
 export TILE_GDS ?= $(REPO)/build/tile/results/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)

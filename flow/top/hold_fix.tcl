@@ -4,12 +4,21 @@
 # pin, sized to the miss, wherever its setup slack keeps three times the delay
 # added at FF.
 proc hold_fix {margin prefix} {
+    hold_fix_pins [hold_fix_endpoints] $margin $prefix
+}
+
+# register data and scan inputs, and the tiles' inputs
+proc hold_fix_endpoints {} {
     set endpoints [get_pins -quiet -hierarchical {*/SI */D}]
     foreach pin [get_pins -quiet {u_tile*/*}] {
         if {[get_property $pin direction] eq "input"} {
             lappend endpoints $pin
         }
     }
+    return $endpoints
+}
+
+proc hold_fix_pins {endpoints margin prefix} {
     set fixed 0
     set skipped 0
     foreach pin $endpoints {
