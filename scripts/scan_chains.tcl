@@ -78,14 +78,15 @@ foreach name [dict keys $blocks] {
 proc is_buffer {master} {
     return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
 }
-# An AND gate whose B input comes from the test_mode port, through buffers
-# only, passes the chain on its A input: it holds scan_out low in mission
-# mode.
-proc is_test_gate {inst} {
-    if {![string match AND2* [[$inst getMaster] getName]]} {
+# An AND gate passes the chain from one input when its other input comes
+# from the test_mode port, through buffers only: it holds scan_out low in
+# mission mode. The timing repair may swap the gate's inputs, so either pin
+# may carry the chain.
+proc is_test_gate {inst pin} {
+    if {![string match AND2* [[$inst getMaster] getName]] || $pin ni {A B}} {
         return 0
     }
-    set net [[$inst findITerm B] getNet]
+    set net [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
     for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq "test_mode"} {
@@ -135,7 +136,7 @@ proc scan_sinks {net} {
                 lappend sinks [list flop $iterm]
             } elseif {[string match DLL* [$master getName]] && $pin eq "D"} {
                 lappend sinks [list latch $iterm]
-            } elseif {[is_buffer $master] || ($pin eq "A" && [is_test_gate $inst])} {
+            } elseif {[is_buffer $master] || [is_test_gate $inst $pin]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -322,10 +323,16 @@ foreach bterm [$block getBTerms] {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || !([is_buffer [$driver getMaster]] || [is_test_gate $driver])} {
+        if {$driver eq ""} {
             break
         }
-        set net [[$driver findITerm A] getNet]
+        if {[is_buffer [$driver getMaster]] || [is_test_gate $driver A]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[is_test_gate $driver B]} {
+            set net [[$driver findITerm B] getNet]
+        } else {
+            break
+        }
     }
     if {$driver ne "" && [string match $sync_pattern [$driver getName]]} {
         lappend failures "[$bterm getName] ends on synchronizer first stage [$driver getName]"
