@@ -122,6 +122,16 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 4,941 (own cells)
      - 22,799 synthesized
+   * - top_route_4
+     - 079306e
+     - sign-off (SPEF)
+     - -167.7
+     - -645.3
+     - -19.4 (func, FF)
+     - 0
+     - 0
+     - 4,932 (own cells)
+     - 22,799 synthesized
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine

@@ -17,16 +17,16 @@ mle_top,bench_mbist_cycles_ahb,2598
 mle_top,bench_mbist_cycles_tap,3299
 mle_top,bench_sustained_from_ns,16867.1
 mle_top,bench_sustained_to_ns,17776.4
-mle_top,cell_area_um2,4940.75
+mle_top,cell_area_um2,4931.52
 mle_top,core_area_um2,104523
 mle_top,die_area_um2,106335
 mle_top,excepted_endpoints,3992
 mle_top,exceptions,27
-mle_top,hold_slack_ns,-0.005398
+mle_top,hold_slack_ns,-0.019369
 mle_top,max_delays_ns,28.388
 mle_top,period_ns,0.888
-mle_top,power_mw,263.401
-mle_top,setup_slack_ns,-0.0602
+mle_top,power_mw,263.259
+mle_top,setup_slack_ns,-0.167727
 mle_top,synth_cells,22799
-mle_top,timed_endpoints,84931
-mle_top,wire_length_um,538905
+mle_top,timed_endpoints,84899
+mle_top,wire_length_um,540083

@@ -23,10 +23,10 @@ cells between flavours; by the flow's own constraints it took setup from
 -77.0 to -60.2 ps, hold from -20.1 to -16.6 ps and the setup TNS from -265.8
 to -120.0 ps.
 
-.. image:: mle_top_routed.png
+.. image:: mle_top_route_3_routed.png
    :alt: routed top of top_route_3
 
-.. image:: mle_top_congestion.png
+.. image:: mle_top_route_3_congestion.png
    :alt: congestion of the global route of top_route_3
 
 Sign-off
