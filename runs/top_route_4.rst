@@ -136,5 +136,21 @@ Own checks on this layout
   the modes and corners; worst 198.5 ps at SS at ``u_tile3/clk``, and
   split and tree buffers up to 121.9 ps. Insertion at SS: tile clock pins
   495.9 to 542.2 ps (46.4 ps of skew), list SRAMs 820.9 to 837.7 ps.
+* MBIST on the final netlist: the clean run passes (no macro failing),
+  the planted stuck-at fault in ``u_list_ram5`` is found (failing macros
+  020) and the planted coupling fault in the buffer SRAM is found (100);
+  done after 2,579 core cycles from the register port and 3,288 from the
+  TAP.
 * Utilization: every region at most 50% full (west 29.4%, east 31.7%,
   spine 11.2% of the free area).
+* Flat timing across both netlists, each tile instance with the tile's
+  SPEF, every mode at SS and FF: FAIL. Setup -161.7 ps at SS in func, mbist
+  and capture (the scan link above, from ``u_tile2/scan_lockup_6``), -7.7 ps
+  at FF; hold -31.0 ps at SS and -19.8 ps at FF, worst at the ``hdr_data``
+  ports, where the port budgets count from the mean clock arrival of the
+  flattened design, tiles' registers included, and so from another
+  register than sign-off's; hold inside each tile within 0.3 ps of the tile
+  alone. Two endpoints are untimed in shift and capture: the D pins of
+  ``core_reset_n`` and ``u_ahb.core_in_reset``, which the reset bypass
+  feeds from the reset ports, and these carry no input delay.
+
