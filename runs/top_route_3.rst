@@ -102,10 +102,17 @@ Own checks on this layout
   list SRAMs 816.5 to 842.1 ps, 25 macro clock pins within 351.6 ps.
 * Scan shift simulation on the final netlists: SCAN PASS, 16 chains of
   3,712 to 3,721 bits.
-* MBIST on the final netlist: the clean run passes (no macro failing), and
-  the planted stuck-at fault in ``u_list_ram5`` is found (failing macros
-  020). The buffer SRAM coupling case and the four-state run on the final
-  netlist were still running when this record was written and are not
-  counted here.
-* Flat timing across both netlists was not run on this layout; its last run
-  was on top_route_1 (setup -58.3 ps, hold -10.6 ps at SS in func).
+* MBIST on the final netlist: the clean run passes (no macro failing), the
+  planted stuck-at fault in ``u_list_ram5`` is found (failing macros 020),
+  and, run later on the same netlists, the planted
+  coupling fault in the buffer SRAM is found (100).
+* Four-state simulation on the final netlists, run later on the same
+  netlists: XPROP FAIL, ``scan_out`` unknown at the first clock edge in
+  reset (7.598 ns), since the pins followed the chains' last flops, which
+  have no reset. top_route_4 gates them with ``test_mode``.
+* Flat timing across both netlists, run later on the same netlists: FAIL,
+  setup -60.2 ps at SS (the east wire), hold -30.0 ps at SS and -11.6 ps
+  at FF at the ``hdr_data`` ports, where the port budgets count from the
+  mean clock arrival of the flattened design; hold inside each tile
+  within 0.3 ps of the tile alone; two reset registers untimed in shift
+  and capture.
