@@ -56,6 +56,18 @@ own constraints it took hold from -33.9 to -19.4 ps and the setup TNS from
 .. image:: mle_top_congestion.png
    :alt: congestion of the global route of top_route_4
 
+An insertion ECO was tried on a copy of the routed database, outside the
+flow: one repeater on the ``place7342`` wire and delay cells at three
+``hld_hdr`` endpoints, the wires of the eight touched nets removed, then
+global routing in incremental mode and the detailed router, with no
+parasitics extracted in that session. The router reported 755 violations
+after the first pass, then 642, 638, 46, 3, 2, 2 and 0, and took 64
+minutes on 8 threads: it assigned tracks to every net again. The earlier
+trials that ended with hundreds of thousands of violations (top_route_2)
+had extracted parasitics in the same session and touched 333 nets; which
+of the two made the difference was not tested. The trial's timing was not
+measured and its database is not used.
+
 Sign-off
 --------
 
