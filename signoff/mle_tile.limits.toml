@@ -25,3 +25,8 @@ period_ns = 0.888
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# outline: 2:1 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9340

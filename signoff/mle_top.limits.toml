@@ -81,3 +81,8 @@ min = 375
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# outline: two tile rows, spine, west and east regions
+[[goal]]
+figure = "die_area_um2"
+max = 106400
