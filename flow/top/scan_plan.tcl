@@ -226,6 +226,26 @@ proc scan_latch {block chain clock net location} {
     return [scan_output $latch Q]
 }
 
+# The flop nearest a pin moved to the front of a chain part
+proc scan_nearest_first {part iterm} {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    if {!$ok} {
+        error "scan_nearest_first: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no location"
+    }
+    set best 0
+    set best_distance -1
+    set position 0
+    foreach flop $part {
+        set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $position
+            set best_distance $distance
+        }
+        incr position
+    }
+    return [concat [list [lindex $part $best]] [lreplace $part $best $best]]
+}
+
 # STITCH
 proc scan_stitch {by_leaf} {
     set block [ord::get_db_block]
@@ -281,6 +301,24 @@ proc scan_stitch {by_leaf} {
             if {[llength $part]} {
                 lappend parts $clock [scan_snake $part $column_width $by_leaf]
             }
+        }
+        # A tile chain ends on a lockup latch, which launches on the falling
+        # edge, and the SI setup arc is timed at the functional period in
+        # every mode. The top flop after a tile chain is therefore the one
+        # nearest the tile's scan_out pin, and the one before the next tile's
+        # scan_in the one nearest that pin.
+        if {[lindex $parts 0] eq "clk"} {
+            set part [lindex $parts 1]
+            if {$ahead} {
+                lassign [lindex $stops [expr {$ahead - 1}]] tile index
+                set part [scan_nearest_first $part [$tile findITerm "scan_out\[$index\]"]]
+            }
+            if {[llength $parts] == 2 && [llength $part] > 2} {
+                lassign [lindex $stops $ahead] tile index
+                set last [scan_nearest_first [lreverse [lrange $part 1 end]] [$tile findITerm "scan_in\[$index\]"]]
+                set part [concat [lrange $part 0 0] [lreverse $last]]
+            }
+            lset parts 1 $part
         }
         foreach {clock part} $parts {
             if {$clock eq "hclk"} {
