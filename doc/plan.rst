@@ -534,15 +534,98 @@ logic, and the list read, write-back, segment map, sequencer, intake, AHB,
 MBIST and TAP logic. The east region holds the turn, the result path and the
 buffer macro. The spine carries the header load bus and the result
 collection, one register per tile column, the clock trunk, the reset tree and
-the scan links. ``hdr_``, ``clk`` and ``rst_n`` are on the west edge at the
-spine, ``res_`` on the east edge at the spine, and the register port, TAP and
-test pins on the south edge under the west region. Top signals use M1 to M7,
+the scan links. ``hdr_`` and ``rst_n`` are on the west edge at the spine,
+``res_`` on the east edge at the spine, ``clk`` on the south edge in the
+channel between ``u_tile6`` and ``u_tile5`` (see Top clock distribution), and
+the register port, TAP and test pins on the south edge under the west
+region. Top signals use M1 to M7,
 and M8 and M9 carry only the power mesh fed at the bumps.
 
 The result side has its own core reset synchronizer, fixed in the row under
 ``res_valid`` by the floorplan script, because ``res_valid`` is gated by the
 core reset and has only 461 ps after its 400 ps output budget and the
 uncertainty.
+
+Top clock distribution
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock serves three kinds of sink at the top: the eight tiles' clock
+pins, which all lie on the spine (the north tiles' on their south edge, the
+south tiles' on their north edge, in four columns at x = 134.2, 280.9, 427.6
+and 574.2 um, each pair 25.4 um apart), the top's 6,810 flops, latches and
+clock gates, most of them in the west and east regions, and the nine SRAMs.
+A tile registers its inputs and launches its outputs about 231 ps after its
+clock pin (the mean of the 208.0 ps minimum and 255.0 ps maximum clock tree
+path in its SS view), so every path between a tile and the top is balanced
+when the top's registers are clocked that much after the tiles' pins.
+
+The first four layouts entered ``clk`` on the west edge and left the whole
+tree to the tree builder. The builder balanced the tiles as macros against
+the registers, so the tiles' pins came at 496 to 542 ps at SS behind long
+unsplit branches with up to 198.5 ps of slew, and the registers at about
+800 ps, the SRAMs at 821 to 838 ps, on an 888 ps period (top_route_4). With
+5% OCV on each side of such paths, every tile-to-top path and every port
+lost tens of picoseconds.
+
+We therefore build the distribution in four parts:
+
+* Entry. ``clk`` enters on the south edge in the channel between
+  ``u_tile6`` and ``u_tile5`` (x = 354.2 um), right below the centre of the
+  tile clock pins. From the west edge a repeated trunk took 226 ps at SS to
+  reach that centre.
+* Trunk. A BUFx12 root buffer beside the pin and repeaters up the channel
+  to the spine centre. Repeaters are never more than 80 um apart: at SS a
+  BUFx12 stage with 70 to 80 um of wire gives about 36 ps of slew and 46 ps
+  of delay by the placement estimate (M5, 19.3 ohm and 0.172 fF per um),
+  which leaves a third of the 60 ps clock-path limit for the routed wires.
+* Tile H. From a buffer at the centre, repeated lines run to a west and an
+  east branch point (147 um), from each to its two column taps (73 um) and
+  from each tap to a driver beside the clock pin of its north and its south
+  tile. Every tile pin is reached through the same number of stages over the
+  same wire length, so the tiles are balanced by construction. The drivers
+  sit in the spine row next to the tile edge, so each tile pin sees a few
+  microns of wire and about 13 ps of slew. The tile's views assume 20 ps at
+  SS, 16 ps at TT and 14 ps at FF.
+* Register tree. The tree builder builds the tree of the top's registers
+  alone, from the spine centre, with the tiles' and SRAMs' clock pins held
+  off it. Each SRAM then gets a buffer of its own, driven from the input of
+  its nearest leaf buffer that no clock gate stops, so it is clocked with
+  the registers. A balance step adds BUFx12 delay stages on the register
+  branch, or on the tiles' side, until the mean register clock arrival is
+  the mean tile pin arrival plus the tile's 231 ps, within 8 ps at SS.
+
+The port registers of both interfaces (header intake at the west end,
+result path at the east end) are leaves of the one register tree, so their
+spread is the tree's skew. It must stay below the 44.4 ps limit (5% of the
+period) at every corner with at least 8 ps to spare.
+
+No repair may change the clock network once it is built. The list of clock
+buffers is written right after the distribution is made, and the clock
+tree's repair and the global routing stage stop when a buffer has been
+added to or taken from it. Each stage from the clock tree on also reports
+its worst slew, capacitance and fanout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS
+     - top_route_4
+     - Planned
+   * - tile clock pins
+     - 496 to 542 ps, up to 198.5 ps of slew
+     - about 320 ps, under 20 ps of slew
+   * - top registers (mean)
+     - about 800 ps
+     - about 550 ps
+   * - SRAM clock pins
+     - 821 to 838 ps
+     - within a leaf buffer of the registers
+   * - worst clock-path slew
+     - 198.5 ps
+     - under 60 ps routed, 40 ps by estimate
+   * - port register skew
+     - 58.8 ps
+     - under 36 ps
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

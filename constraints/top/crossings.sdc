@@ -21,11 +21,16 @@ if {$mode eq "capture"} {
     set fabric_reset_bound $hclk_period
 }
 # The core reset reaches the clk and hclk synchronizers and the ready gates.
-set_max_delay $core_reset_bound -from [get_ports rst_n]
+set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# The ready outputs fall with rst_n through the synchronizers' asynchronous
+# clear, not on a clock edge, so their output budgets are added back and the
+# bound holds from pin to pin.
+set_max_delay [expr {$core_reset_bound + $hdr_budget}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports hdr_ready]
+set_max_delay [expr {$core_reset_bound + $res_budget}] -ignore_clock_latency -from [get_ports rst_n] -to [get_ports res_valid]
 # The fabric reset serves the register port alone.
-set_max_delay $fabric_reset_bound -from [get_ports hresetn]
+set_max_delay $fabric_reset_bound -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 # The TAP reset clears the TAP flops directly and is bounded by one tck cycle.
-set_max_delay $tck_period -from [get_ports trst_n]
+set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]

@@ -31,16 +31,18 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # HEADER INTAKE
+set hdr_budget 578
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 578 [get_ports {hdr_valid hdr_data[*]}]
+set_input_delay {*}$outside -max $hdr_budget [get_ports {hdr_valid hdr_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {hdr_valid hdr_data[*]}]
-set_output_delay {*}$outside -max 578 [get_ports hdr_ready]
+set_output_delay {*}$outside -max $hdr_budget [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
 
 # MATCH RESULT
-set_input_delay {*}$outside -max 400 [get_ports res_ready]
+set res_budget 400
+set_input_delay {*}$outside -max $res_budget [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
-set_output_delay {*}$outside -max 400 [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$outside -max $res_budget [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # SCAN AND TEST

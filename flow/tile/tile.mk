@@ -121,11 +121,17 @@ TILE_VIEWS := $(TILE_BUILD)/views
 TILE_CORNER_slow := WC
 TILE_CORNER_typ := TC
 TILE_CORNER_fast := BC
+# The clock slew that the top delivers at the tile's clock pin, in ps, with
+# room over the placement estimate of the top's clock trunk (12.6 ps at SS)
+TILE_CLOCK_SLEW_slow := 20
+TILE_CLOCK_SLEW_typ := 16
+TILE_CLOCK_SLEW_fast := 14
 
-$(TILE_VIEWS)/mle_tile_%.lib: $(TILE_RESULTS)/6_final.odb flow/tile/views.tcl $(wildcard constraints/tile/*.sdc)
+$(TILE_VIEWS)/mle_tile_%.lib: $(TILE_RESULTS)/6_final.odb flow/tile/views.tcl flow/tile/tile.mk $(wildcard constraints/tile/*.sdc)
 	@mkdir -p $(TILE_VIEWS)
 	$(TILE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl RUN_LOG_NAME_STEM=views_$* \
-	    CORNERS= CORNER=$(TILE_CORNER_$*) VIEW=$* VIEWS_DIR=$(CURDIR)/$(TILE_VIEWS)
+	    CORNERS= CORNER=$(TILE_CORNER_$*) VIEW=$* VIEWS_DIR=$(CURDIR)/$(TILE_VIEWS) \
+	    VIEW_CLOCK_SLEW=$(TILE_CLOCK_SLEW_$*)
 
 $(TILE_VIEWS)/mle_tile.lef: $(TILE_VIEWS)/mle_tile_slow.lib
 

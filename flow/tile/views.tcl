@@ -30,6 +30,11 @@ set ::clock_tree_built 1
 source $sdc_copy
 set_propagated_clock [all_clocks]
 
+# CLOCK SLEW
+# The top drives each tile's clock pin from a driver beside it, and the
+# views assume that driver's slew at the corner.
+set_input_transition $::env(VIEW_CLOCK_SLEW) [get_ports clk]
+
 # TIMING VIEW
 # The model must not include the source latency
 set_clock_latency -source 0 [all_clocks]

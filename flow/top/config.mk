@@ -88,9 +88,18 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/legal_checks.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+# The trunk to the tiles, see clock_trunk.tcl: repeaters at most 80 um apart
+# keep each trunk net under 40 ps of slew at SS by the placement estimate,
+# and the register tree is balanced to the tiles within half a BUFx12 stage
+# (about 24 ps at SS).
+export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_SEGMENT = 80
+export CLOCK_TRUNK_BALANCE = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The timing repair keeps every buffer, see grt_hold.tcl
+export SKIP_BUFFER_REMOVAL = 1
 export SETUP_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE

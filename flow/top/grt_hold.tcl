@@ -10,6 +10,8 @@
 # these paths start a cycle ahead of their capture, so most have hundreds of
 # picoseconds of setup slack.
 source $::env(TOP_FLOW)/hold_fix.tcl
+source $::env(TOP_FLOW)/clock_split.tcl
+source $::env(TOP_FLOW)/clock_check.tcl
 
 set margin $::env(TILE_HOLD_MARGIN)
 set candidates {}
@@ -31,6 +33,13 @@ puts "grt_hold: [llength $candidates] endpoints fed by tiles under $margin ps of
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 hold_fix_pins $candidates $margin hold_fix_grt
+
+# DESIGN REPAIR AFTER TIMING REPAIR
+# In top_route_4 the timing repair here took a buffer off a 295 um wire and
+# left it at 0.63 ns of slew. Buffer removal is now off, and the design
+# repair runs once more after the timing repair.
+repair_design_helper
+hold_trim $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} {
@@ -40,3 +49,5 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
+clock_network_check $::env(RESULTS_DIR)/4_clock_buffers.txt "global routing"
+electrical_report "after global routing"

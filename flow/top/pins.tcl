@@ -51,9 +51,9 @@ proc place_edge_pins {names edge first last layers} {
     }
 }
 
-# HEADER INTAKE AND CORE CLOCK
+# HEADER INTAKE
 # West edge between the two SRAM stacks, at the spine.
-set names [ports_matching {clk rst_n hdr_valid hdr_ready hdr_data[*]}]
+set names [ports_matching {rst_n hdr_valid hdr_ready hdr_data[*]}]
 place_edge_pins $names west [expr {$spine_y - 3.8}] [expr {$spine_y + 3.8}] {M4 M6}
 
 # MATCH RESULT
@@ -69,6 +69,17 @@ set names [ports_matching {hclk hresetn ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] 
     ahb_hready ahb_hwdata[*] ahb_hreadyout ahb_hresp ahb_hrdata[*]
     tck trst_n tap_tdi tap_tms tap_tdo test_mode scan_en scan_in[*] scan_out[*]}]
 place_edge_pins $names south 28 62 {M5}
+
+# CORE CLOCK
+# South edge in the channel between the two middle tiles of the south row,
+# below the centre of the tiles' clock pins, where the clock trunk starts
+# (clock_trunk.tcl). From the west edge the trunk took 226 ps at SS to reach
+# the centre.
+set tile_master [[ord::get_db] findMaster mle_tile]
+set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set clock_x [expr {$core_left + $::env(WEST_WIDTH) + 2 * $tile_width + 1.5 * $::env(TILE_CHANNEL)}]
+place_edge_pins clk south $clock_x $clock_x {M5}
 
 # Every port is placed and fixed here, so the flow's own pin placement
 # later finds nothing to move.

@@ -1,3 +1,16 @@
+# CLOCK TRUNK AND TILES
+source $::env(TOP_FLOW)/clock_trunk.tcl
+
+# CLOCK NET SLEW
+# See clock_split.tcl. The target leaves room under the 60 ps clock-path
+# limit for the difference between the placement estimate and the routed
+# wires. The trunk's nets lead to the tiles and are left alone.
+source $::env(TOP_FLOW)/clock_split.tcl
+clock_split 40 $::env(CTS_BUF_LIST) clkbuf_split
+
+# REGISTERS AGAINST TILES
+source $::env(TOP_FLOW)/clock_balance.tcl
+
 # SRAM CLOCKS ON THE LEAVES
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the
 # input of the nearest leaf buffer of its clock's register tree, so that it
@@ -76,12 +89,16 @@ dict for {key pin_names} $srams {
 }
 global_connect
 
-# CLOCK NET SLEW
-# See clock_split.tcl. The target leaves room under the 60 ps clock-path
-# limit for the difference between the placement estimate and the routed
-# wires.
-source $::env(TOP_FLOW)/clock_split.tcl
-clock_split 40 $::env(CTS_BUF_LIST) clkbuf_split
+# SPLITS AFTER LEGALIZATION
+# Legalization moves some split buffers away from their groups' centres, so
+# the clock nets are split once more on legal positions.
+detailed_placement
+clock_split 40 $::env(CTS_BUF_LIST) clkbuf_resplit
+detailed_placement
+
+# CLOCK NETWORK AS BUILT
+source $::env(TOP_FLOW)/clock_check.tcl
+clock_network_write $::env(RESULTS_DIR)/4_clock_buffers.txt
 
 # SCAN LINKS BY CLOCK LEAF
 # With the 5% clock derates a link between two leaves of the tree loses most
@@ -113,3 +130,5 @@ set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} {
     error "$violations placement violations after the clock tree repair"
 }
+clock_network_check $::env(RESULTS_DIR)/4_clock_buffers.txt "clock tree repair"
+electrical_report "after the clock tree repair"

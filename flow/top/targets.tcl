@@ -27,11 +27,11 @@ set target(channels) {
 # pattern, die edge and the layers allowed there
 set target(pins) {
     hdr_*      west   {M4 M6}
-    clk        west   {M4 M6}
     rst_n      west   {M4 M6}
     res_*      east   {M4 M6}
     ahb_*      south  {M5}
     hclk       south  {M5}
+    clk        south  {M5}
     hresetn    south  {M5}
     tap_*      south  {M5}
     tck        south  {M5}
@@ -39,15 +39,16 @@ set target(pins) {
     test_mode  south  {M5}
     scan_*     south  {M5}
 }
-# The intake and result pins lie on the spine between the tile rows, and the
-# south pins under the west region.
+# The intake and result pins lie on the spine between the tile rows, the
+# south pins under the west region, and the core clock in the channel between
+# the two middle tiles of the south row.
 set target(pin_spans) {
     hdr_*      61.5  88.5
-    clk        61.5  88.5
     rst_n      61.5  88.5
     res_*      61.5  88.5
     ahb_*      1.1   65.8
     hclk       1.1   65.8
+    clk        349.2 359.2
     hresetn    1.1   65.8
     tap_*      1.1   65.8
     tck        1.1   65.8
