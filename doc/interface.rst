@@ -293,6 +293,13 @@ taken on ``res_``, so a new entry never gets the handle of an entry whose
 result is still inside the engine. The host can reuse its bookkeeping for a
 handle once it has seen that result.
 
+The handle is back in the pool two core cycles after that transfer. A
+command whose ``COMMAND`` write completes after the result has been taken
+therefore finds it there. Such an APPEND can be given the handle and gets
+NO_HANDLE only when 256 handles are held without it, and such a READ_COUNTS
+counts it in ``FREE[8:0]``. The entry itself can still be counted in
+``COUNTS`` for a while, as READ_COUNTS describes.
+
 Registers
 ---------
 
@@ -437,11 +444,11 @@ it sees it too.
 
 READ_COUNTS loads ``COUNTS`` and ``FREE`` from the core. The counts are taken
 in one core cycle and follow each list's write-back. An entry unlinked by a
-header can still be counted until 512 core cycles after that header's result
-has left on ``res_``, and an entry whose APPEND has not completed is not
-counted. A list emptied by its write-back keeps no segment. ``COUNTS`` and
-``FREE`` keep their values until the next READ_COUNTS and read 0 after a
-fabric reset.
+header can still be counted in ``COUNTS`` and in the free segments until 512
+core cycles after that header's result has left on ``res_``, and an entry
+whose APPEND has not completed is not counted. A list emptied by its
+write-back keeps no segment. ``COUNTS`` and ``FREE`` keep their values until
+the next READ_COUNTS and read 0 after a fabric reset.
 
 A write to ``COMMAND`` while ``busy`` is 1, or while the core is in reset,
 gets an ERROR response and is dropped. A value other than 1 or 2 gets an
@@ -454,6 +461,13 @@ ABORTED. This includes a write to ``COMMAND`` whose data phase meets the
 reset edge (OKAY, then ABORTED) and a command that the core finished just
 before the reset but whose answer had not yet reached the register port. In
 every case the core reset has emptied the lists, so no entry survives.
+
+A READ_COUNTS that a core reset ends ABORTED may still have loaded
+``COUNTS`` and ``FREE``, because the core can answer it just before the
+reset reaches the register port. They then hold the counts that the core
+took before the reset. A READ_COUNTS cut short by a fabric reset never loads
+them, even when the core carries it out, so they read 0 from the fabric
+reset until the next READ_COUNTS.
 
 Full list and full pool
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -573,6 +587,9 @@ Latencies
    * - core event (command done, MBIST status)
      - visible in ``COMMAND_STATUS`` or ``STATUS``
      - 24 ns
+   * - change of the MBIST status in the core
+     - captured by every Capture-DR of MBIST_STATUS
+     - 3 ``tck`` cycles after the ``clk`` edge of the change
    * - ``rst_n`` falling
      - ``STATUS[0]`` reads 1
      - 4 ``hclk`` cycles
@@ -599,3 +616,17 @@ run at 200 MHz. Both test inputs change only while ``clk`` and ``hclk`` are
 stopped, and the next clock edge follows at least 5 ns later. Chains 0 to 7 pass through the north row of tiles and chains
 8 to 15 through the south row. The chain definitions are delivered with the
 netlist.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, as in capture, the engine works
+as in functional use and every rule on this page holds, except that
+``rst_n`` and ``hresetn`` reach their logic without the synchronizers. Each
+release then takes effect at the first edge of its clock after the pin
+rises, two edges earlier than through a synchronizer. ``hdr_ready`` rises
+within 6 ``clk`` cycles of the ``rst_n`` release, and a ``STATUS`` read whose
+data phase starts after the first ``hclk`` edge behind the release shows
+``STATUS[0]`` at 0. The TAP's copy of the core reset keeps its synchronizer.
+A release straight from the pin must meet the recovery and removal times of
+the flops, which a tester ensures by moving the resets only between capture
+pulses. A system with free-running clocks cannot ensure it, so functional
+use with ``test_mode`` at 1 is not supported. Outside scan, ``test_mode`` may
+also change while ``rst_n`` and ``hresetn`` are both asserted.

@@ -50,6 +50,7 @@ package mle_model_pkg;
     int      hi_segments;
     longint  seq;                        // headers accepted before the counts were seen
     int      last_id;                    // last APPEND issued before the READ_COUNTS
+    int      lo_count[2];                // entries that no header accepted before the write can unlink
     int      late_unlinks;               // entries up to last_id unlinked by results taken after the counts
     bit [31:0] counts;
     bit [31:0] free;
@@ -59,6 +60,15 @@ package mle_model_pkg;
   localparam int CODE_NO_HANDLE = 1;
   localparam int CODE_LIST_FULL = 2;
   localparam int CODE_ABORTED   = 3;
+
+  // The TAP's MBIST_STATUS shows a change of the core's MBIST status in
+  // every capture this many tck cycles after it
+  localparam int TAP_STATUS_TCK = 3;
+
+  // Last clk edge by which hdr_ready must be seen high after rst_n rises.
+  // test_mode bypasses the synchronizer, which saves two edges.
+  localparam int READY_RELEASE_EDGES      = 8;
+  localparam int READY_RELEASE_EDGES_TEST = 6;
 
   class mle_model;
 
@@ -91,6 +101,7 @@ package mle_model_pkg;
     // dropped.
     function void clear();
       empty_lists();
+      mbist_running = 0;
       accepted.delete();
       accepted_total = 0;
       answered_total = 0;
@@ -416,18 +427,20 @@ package mle_model_pkg;
     endfunction
 
     // Takes the outcome of an APPEND. A refusal is accepted only where the
-    // bounds allow it. NO_HANDLE needs the entries live at the write, the
-    // pending ones and those unlinked within the window to reach 256.
-    // LIST_FULL needs the same counts to fill 16 segments and the target list
-    // to be able to end on a full segment. When both apply either code may
-    // come. With no header outstanding and nothing unlinked recently the
-    // bounds are exact, so OK is then wrong where the handles or the
-    // segments are certainly used up.
+    // bounds allow it. NO_HANDLE needs the entries live at the write and the
+    // pending ones to reach 256, because a handle is back in the pool once
+    // the result that unlinked its entry has been taken. LIST_FULL needs the
+    // same counts and those unlinked within the window to fill 16 segments
+    // and the target list to be able to end on a full segment. When both
+    // apply either code may come. OK is wrong where the entries still live
+    // at the answer hold every handle, and, with no header outstanding and
+    // nothing unlinked recently, where the segments are certainly used up.
     function bit append_done(int id, int code, bit [7:0] handle, realtime now);
       int  index;
       int  target;
       int  hi[2];
       int  lo[2];
+      int  hi_handles;
       int  hi_segments;
       int  lo_segments;
       bit  can_run_out;
@@ -455,18 +468,20 @@ package mle_model_pkg;
       end
 
       if (code == CODE_NO_HANDLE || code == CODE_LIST_FULL) begin
+        hi_handles = 0;
         hi_segments = 0;
         for (int l = 0; l < 2; l++) begin
           hi[l] = bounds[id].hi_count[l] + bounds[id].recent_count[l];
+          hi_handles += bounds[id].hi_count[l];
           hi_segments += segments_of(hi[l]);
         end
         lo[target] = count(target) + pending_in(target, 1) - outstanding();
         if (lo[target] < 0)
           lo[target] = 0;
-        can_run_out = hi[0] + hi[1] >= 256;
+        can_run_out = hi_handles >= 256;
         can_fill = hi_segments >= 16 && (hi[target] / 16) * 16 >= lo[target];
         if (code == CODE_NO_HANDLE && !can_run_out) begin
-          message = $sformatf("NO_HANDLE with at most %0d handles in use", hi[0] + hi[1]);
+          message = $sformatf("NO_HANDLE with at most %0d handles in use", hi_handles);
           return 0;
         end
         if (code == CODE_LIST_FULL && !can_fill) begin
@@ -491,8 +506,7 @@ package mle_model_pkg;
         must_fill = outstanding() == 0 && recent(0, now) + recent(1, now) == 0
                     && lo_segments >= 16 && lo[target] % 16 == 0
                     && lo[target] == bounds[id].hi_count[target];
-        must_run_out = outstanding() == 0 && recent(0, now) + recent(1, now) == 0
-                       && lo[0] + lo[1] >= 256;
+        must_run_out = lo[0] + lo[1] >= 256;
         if (must_fill) begin
           message = $sformatf("APPEND answered OK with %0d and %0d entries filling every segment",
                               lo[0], lo[1]);
@@ -567,22 +581,24 @@ package mle_model_pkg;
     // READ_COUNTS
 
     // Upper bounds come from the model at the COMMAND write. Entries unlinked
-    // by results delivered within the window are allowed for, because their
-    // pass can still be writing back. Lower bounds need every header accepted
-    // before the counts were seen, so that part waits for their results. An
-    // entry unlinked by a result taken after the counts still held its handle.
+    // by results delivered within the window are allowed for in COUNTS and
+    // the free segments, because their pass can still be writing back, but
+    // not in the free handles. Lower bounds need every header accepted before
+    // the counts were seen, so that part waits for their results. An entry
+    // unlinked by a result taken after the counts still held its handle.
     function counts_check_t counts_bounds(realtime now);
       counts_check_t c;
-      int used;
       c.hi_handles = 0;
       c.hi_segments = 0;
       c.last_id = last_issued;
       c.late_unlinks = 0;
       for (int l = 0; l < 2; l++) begin
         c.hi_count[l] = count(l) + pending_in(l, 0) + recent(l, now);
-        used = c.hi_count[l];
-        c.hi_handles += used;
-        c.hi_segments += segments_of(used);
+        c.hi_handles += count(l) + pending_in(l, 0);
+        c.hi_segments += segments_of(c.hi_count[l]);
+        c.lo_count[l] = count_upto(l, c.last_id) - outstanding();
+        if (c.lo_count[l] < 0)
+          c.lo_count[l] = 0;
       end
       return c;
     endfunction
@@ -636,6 +652,50 @@ package mle_model_pkg;
           return 0;
         end
       end
+      return 1;
+    endfunction
+
+    // A core reset can end a READ_COUNTS ABORTED after the core has
+    // answered it. COUNTS and FREE then either keep their values or hold
+    // counts taken before the reset, which the lists at the COMMAND write
+    // bound. The check runs at once, since the reset has emptied the lists.
+    function bit aborted_counts(counts_check_t c, bit [31:0] held_counts, bit [31:0] held_free,
+                                bit [31:0] counts, bit [31:0] free);
+      int got[2];
+      int lo_handles;
+      int lo_segments;
+      if (counts == held_counts && free == held_free)
+        return 1;
+      got[0] = counts[8:0];
+      got[1] = counts[24:16];
+      lo_handles = c.lo_count[0] + c.lo_count[1];
+      lo_segments = segments_of(c.lo_count[0]) + segments_of(c.lo_count[1]);
+      for (int l = 0; l < 2; l++)
+        if (got[l] < c.lo_count[l] || got[l] > c.hi_count[l]) begin
+          message = $sformatf("READ_COUNTS ended ABORTED by a core reset loaded COUNTS %h, list %0d allows %0d to %0d",
+                              counts, l, c.lo_count[l], c.hi_count[l]);
+          return 0;
+        end
+      if (counts[15:9] != 0 || counts[31:25] != 0 || free[15:9] != 0 || free[31:21] != 0
+          || free[8:0] < 256 - c.hi_handles || free[8:0] > 256 - lo_handles
+          || free[20:16] < 16 - c.hi_segments || free[20:16] > 16 - lo_segments) begin
+        message = $sformatf("READ_COUNTS ended ABORTED by a core reset loaded COUNTS %h and FREE %h, outside the counts before the reset",
+                            counts, free);
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // One MBIST_STATUS capture against the clk edge on which the core
+    // changed its status from busy to done. Captures before that edge show
+    // busy, captures TAP_STATUS_TCK cycles or more after it show done, and
+    // those between may show either.
+    static function bit tap_status_ok(realtime change, realtime capture, realtime tck_period,
+                                      bit busy, bit done);
+      if (capture <= change)
+        return busy && !done;
+      if (capture >= change + TAP_STATUS_TCK * tck_period)
+        return done && !busy;
       return 1;
     endfunction
 

@@ -287,6 +287,8 @@ module mle_tb;
 
   int      res_stall_pct = 0;
   bit      res_hold = 1'b0;
+  int      res_credit = 0;               // results let through while res_hold is set
+  bit [127:0] last_result = '0;
   longint  res_hold_until = 0;           // res_ready low until this cycle
   longint  result_count = 0;
   longint  result_cycles[$];             // cycle of each result while measuring
@@ -318,8 +320,8 @@ module mle_tb;
       release_edges++;
       if (hdr_ready === 1'b1)
         release_edges = -1;
-      else if (release_edges >= 8) begin
-        fail("hdr_ready not high within 8 clk cycles of the rst_n release");
+      else if (release_edges >= (test_mode ? READY_RELEASE_EDGES_TEST : READY_RELEASE_EDGES)) begin
+        fail($sformatf("hdr_ready not high within %0d clk edges of the rst_n release", release_edges));
         release_edges = -1;
       end
     end
@@ -340,6 +342,9 @@ module mle_tb;
         if (!model.result(res_data, $realtime))
           fail(model.message);
         result_count++;
+        last_result = res_data;
+        if (res_hold && res_credit > 0)
+          res_credit--;
         if (measuring) begin
           result_cycles.push_back(cycle);
           result_times.push_back($realtime);
@@ -382,7 +387,7 @@ module mle_tb;
           hdr_data = {random64(), random64()};
         end
       end
-      res_ready = !res_hold && cycle >= res_hold_until && $urandom_range(99) >= res_stall_pct;
+      res_ready = (!res_hold || res_credit > 0) && cycle >= res_hold_until && $urandom_range(99) >= res_stall_pct;
     end
   end
 
@@ -421,9 +426,12 @@ module mle_tb;
     else if (fabric_edges < 1000)
       fabric_edges <= fabric_edges + 1;
 
-  // Software leaves 100 hclk cycles after hresetn before it writes COMMAND
+  // Software leaves this many hclk cycles after hresetn before it writes
+  // COMMAND
+  localparam int COMMAND_GAP = 100;
+
   task automatic command_gap();
-    while (fabric_edges < 101)
+    while (fabric_edges <= COMMAND_GAP)
       @(posedge hclk);
   endtask
 
@@ -1047,16 +1055,41 @@ module mle_tb;
 
   // MBIST
 
+  // One capture of MBIST_STATUS from Select-DR-Scan back to Select-DR-Scan,
+  // shifting out busy and done only, in six tck cycles
+  task automatic tap_status_poll(output bit busy, output bit done, output realtime capture);
+    bit unused;
+    u_tap.step(1'b0, 1'b0, unused);
+    u_tap.step(1'b0, 1'b0, unused);
+    u_tap.step(1'b0, 1'b0, busy);
+    capture = u_tap.capture_time;
+    u_tap.step(1'b1, 1'b0, done);
+    u_tap.step(1'b1, 1'b0, unused);
+    u_tap.step(1'b1, 1'b0, unused);
+  endtask
+
+  // Polls MBIST_STATUS as fast as the TAP allows and judges every capture
+  // against the clk edge on which the core set done. That edge is two clk
+  // edges before hdr_ready is first seen high again.
   task automatic mbist_tap(output int cycles);
     bit [3:0]  captured;
     bit [63:0] out;
     realtime   start;
     realtime   busy_seen;
+    realtime   done_seen;
+    realtime   change;
+    realtime   capture_times[$];
+    bit [1:0]  capture_values[$];
+    bit        busy;
+    bit        done;
+    bit        unused;
+    realtime   capture;
     bit [31:0] status;
 
     u_tap.shift_ir(IR_MBIST_START, captured);
     u_tap.shift_dr(1, 1, out);
     start = u_tap.update_time;
+    model.mbist_started(start);
     if (out[0] != 0)
       fail("MBIST_START captured 1");
     ready_log.delete();
@@ -1064,21 +1097,49 @@ module mle_tb;
     send(random_header());
 
     u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    u_tap.step(1'b1, 1'b0, unused);
     busy_seen = start;
-    for (int polls = 0; ; polls++) begin
-      u_tap.shift_dr(12, 0, out);
-      if (out[1] && !out[0])
+    done_seen = 0;
+    while ($realtime < start + MBIST_ONE_RUN * clk_period) begin
+      tap_status_poll(busy, done, capture);
+      capture_times.push_back(capture);
+      capture_values.push_back({done, busy});
+      if (done && !busy && done_seen == 0)
+        done_seen = capture;
+      if (done_seen > 0 && capture > done_seen + 4 * (2 * tck_half))
         break;
-      if (!out[0])
-        fail($sformatf("MBIST_STATUS %h shows neither busy nor done after a start", out[11:0]));
-      busy_seen = u_tap.capture_time;
-      if (polls > 200) begin
-        fail("MBIST through the TAP not done");
-        break;
-      end
+      if (!busy && !done)
+        fail("MBIST_STATUS shows neither busy nor done after a start");
+      if (busy)
+        busy_seen = capture;
     end
-    cycles = clk_cycles(start, $realtime);
+    if (done_seen == 0) begin
+      fail("MBIST through the TAP not done");
+      finish_run();
+    end
+    u_tap.step(1'b0, 1'b0, unused);
+    u_tap.step(1'b1, 1'b0, unused);
+    u_tap.step(1'b1, 1'b0, unused);
+    u_tap.step(1'b0, 1'b0, unused);
+    u_tap.shift_dr(12, 0, out);
+    cycles = clk_cycles(start, done_seen);
     check_march_length(cycles);
+
+    change = 0;
+    foreach (ready_log[i])
+      if (change == 0 && ready_log[i] > start + MBIST_SHORTEST * clk_period)
+        change = ready_log[i] - 2 * clk_period;
+    if (change == 0)
+      fail("hdr_ready not seen high again after MBIST through the TAP");
+    else
+      foreach (capture_times[i])
+        if (!mle_model::tap_status_ok(change, capture_times[i], 2 * tck_half, capture_values[i][0],
+                                      capture_values[i][1])) begin
+          fail($sformatf("MBIST_STATUS captured busy %b done %b at %t, %0.1f ns after the core set done",
+                         capture_values[i][0], capture_values[i][1], capture_times[i],
+                         capture_times[i] - change));
+          break;
+        end
     if (out[2] || out[11:3] != 0)
       fail($sformatf("MBIST_STATUS %h reports a failure", out[11:0]));
     check_closed_intake(start, 1, busy_seen);
@@ -1101,6 +1162,7 @@ module mle_tb;
     bit [31:0] status;
     reg_write(REG_MBIST_CONTROL, 1);
     start = u_ahb.ops[0].end_time;
+    model.mbist_started(start);
     ready_log.delete();
     ready_logging = 1;
     send(random_header());
@@ -1144,6 +1206,7 @@ module mle_tb;
       end
     end
     fail("MBIST not done");
+    finish_run();
     done_time = $realtime;
   endtask
 
@@ -1340,6 +1403,44 @@ module mle_tb;
     check_counts();
   endtask
 
+  // A core reset stops a run halfway. Done stays clear on both ports, the
+  // buffer words written by later appends reach the results whole, and the
+  // next run passes.
+  task automatic mbist_cut_by_reset();
+    bit [31:0] status;
+    bit [3:0]  captured;
+    bit [63:0] out;
+    bit [7:0]  handle;
+    int        cycles;
+
+    reg_write(REG_MBIST_CONTROL, 1);
+    wait_clk(1200 + $urandom_range(400));
+    reg_read(REG_STATUS, status);
+    if (status[4:2] != 3'b001)
+      fail($sformatf("STATUS %h halfway through MBIST", status));
+    core_reset_pulse(40.0);
+    reg_read(REG_STATUS, status);
+    if (status[4:2] != 0)
+      fail($sformatf("STATUS %h after a core reset stopped MBIST", status));
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    u_tap.shift_dr(12, 0, out);
+    if (out[11:0] != 0)
+      fail($sformatf("MBIST_STATUS %h after a core reset stopped MBIST", out[11:0]));
+    check_empty();
+
+    for (int i = 0; i < 24; i++) begin
+      entry_t e = persistent_entry(tagged_bits(16'hB150, i), i % 2);
+      e.buffer = {$urandom, $urandom};
+      append_ok(e, handle);
+    end
+    repeat (2)
+      for (int l = 0; l < 2; l++)
+        foreach (model.lists[l][i])
+          send_for(model.lists[l][i]);
+    drain();
+    mbist_ahb(cycles);
+  endtask
+
   task automatic test_mbist();
     int cycles_tap;
     int cycles_ahb;
@@ -1353,13 +1454,16 @@ module mle_tb;
     $display("FIGURE mbist_cycles %0d", (cycles_tap > cycles_ahb) ? cycles_tap : cycles_ahb);
     mbist_both();
     mbist_in_traffic();
+    mbist_cut_by_reset();
   endtask
 
   // RESETS
 
   // Places a fabric reset k hclk cycles after a command write. The outcome
   // of an APPEND is then read from the counts and, where the entry is
-  // present, from a header that must find it whole.
+  // present, from a header that must find it whole. The cut command may
+  // still finish in the core, but the register port must not take it up
+  // again: COMMAND_STATUS, COUNTS and FREE stay 0 until the next command.
   task automatic fabric_reset_during(int command, int k);
     entry_t    e;
     bit        refused;
@@ -1391,7 +1495,10 @@ module mle_tb;
     staged_cleared();
     staged[REG_MATCH_LO] = 32'h5A5A_0F0F;
 
-    wait_hclk(60);
+    command_gap();
+    expect_reg(REG_COMMAND_STATUS, 0);
+    expect_reg(REG_STATUS, 0, 32'h2);
+    counts_unchanged();
     drain();
     read_counts(counts, free);
     if (command == COMMAND_APPEND) begin
@@ -1406,17 +1513,29 @@ module mle_tb;
   endtask
 
   // Places a core reset k hclk cycles after a command write. The command
-  // ends OK or ABORTED, and the lists are empty afterwards.
+  // ends OK or ABORTED, and the lists are empty afterwards. A READ_COUNTS
+  // ended ABORTED may still have loaded the counts from before the reset.
+  int cut_counts[3] = '{0, 0, 0};        // READ_COUNTS cut by a core reset: OK, ABORTED loaded, ABORTED unloaded
+
   task automatic core_reset_during(int command, int k);
-    entry_t    e;
-    bit        refused;
-    realtime   write_time;
-    bit [31:0] status;
-    bit [31:0] counts;
-    bit [31:0] counts_before;
-    realtime   done_time;
+    entry_t        e;
+    bit            refused;
+    realtime       write_time;
+    bit [31:0]     status;
+    bit [31:0]     counts;
+    bit [31:0]     free;
+    bit [31:0]     counts_before;
+    bit [31:0]     held_counts;
+    bit [31:0]     held_free;
+    bit            held_known;
+    counts_check_t bounds;
+    realtime       done_time;
 
     counts_before = {7'd0, 9'(model.count_upto(1, append_id)), 7'd0, 9'(model.count_upto(0, append_id))};
+    bounds = model.counts_bounds($realtime);
+    held_counts = counts_held;
+    held_free = free_held;
+    held_known = counts_known;
     e = use_once_entry(tagged_bits(16'hC0E0, k), $urandom_range(1));
     if (command == COMMAND_APPEND) begin
       append_id++;
@@ -1442,10 +1561,22 @@ module mle_tb;
     wait_sides();
     if (!(status[3:2] inside {CODE_OK, CODE_ABORTED}))
       fail($sformatf("command cut by a core reset answered %0d", status[3:2]));
-    if (command == COMMAND_READ_COUNTS && status[3:2] == CODE_OK) begin
+    if (command == COMMAND_READ_COUNTS) begin
       reg_read(REG_COUNTS, counts);
-      if (counts != counts_before)
-        fail($sformatf("READ_COUNTS cut by a core reset reads %h, before the reset %h", counts, counts_before));
+      reg_read(REG_FREE, free);
+      if (status[3:2] == CODE_OK) begin
+        cut_counts[0]++;
+        if (counts != counts_before)
+          fail($sformatf("READ_COUNTS cut by a core reset reads %h, before the reset %h", counts, counts_before));
+      end
+      else if (held_known) begin
+        cut_counts[(counts == held_counts && free == held_free) ? 2 : 1]++;
+        if (!model.aborted_counts(bounds, held_counts, held_free, counts, free))
+          fail(model.message);
+      end
+      counts_held = counts;
+      free_held = free;
+      counts_known = 1;
     end
     wait_status_out_of_reset();
     drain();
@@ -1566,10 +1697,28 @@ module mle_tb;
     core_reset_pulse(40.0);
   endtask
 
+  // In test mode a core reset ends at the first hclk edge after rst_n
+  // rises, so a STATUS read started right behind the release no longer
+  // sees the core in reset
+  task automatic test_mode_release();
+    bit [31:0] status;
+    traffic_off();
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    #(40.0);
+    rst_n = 1'b1;
+    reg_read(REG_STATUS, status);
+    if (status[0])
+      fail($sformatf("STATUS %h right after the rst_n release with test_mode at 1", status));
+    drain();
+  endtask
+
   // With test_mode at 1 the reset synchronizers are bypassed, and the engine
   // must work as it does in func. test_mode only moves while every reset is
   // asserted.
   task automatic capture_mode();
+    int cycles;
     traffic_off();
     @(posedge clk);
     #(clk_period * 0.3);
@@ -1599,6 +1748,10 @@ module mle_tb;
     check_counts();
     core_reset_pulse(40.0);
     check_empty();
+    test_mode_release();
+    check_empty();
+    fill(8, 1);
+    mbist_ahb(cycles);
 
     @(posedge clk);
     #(clk_period * 0.3);
@@ -1684,6 +1837,8 @@ module mle_tb;
       fill(2, 0);
       core_reset_during(COMMAND_READ_COUNTS, k);
     end
+    note($sformatf("READ_COUNTS cut by a core reset: %0d OK, %0d ABORTED with the counts loaded, %0d ABORTED without",
+                   cut_counts[0], cut_counts[1], cut_counts[2]));
 
     fabric_reset_while_queued();
     capture_mode();
@@ -1691,10 +1846,94 @@ module mle_tb;
 
   // REVIEW CASES
 
+  // Writes COMMAND and reads COMMAND_STATUS in each of the next 16 hclk
+  // cycles. Returns the status that first shows done and the hclk cycles
+  // from the end of the COMMAND write to the end of that read, or -1.
+  task automatic timed_command(int command, output bit [31:0] status, output int cycles,
+                               output realtime done_time);
+    command_gap();
+    ahb_lock();
+    u_ahb.clear();
+    u_ahb.push(1'b1, REG_COMMAND, command);
+    repeat (16)
+      u_ahb.push(1'b0, REG_COMMAND_STATUS);
+    u_ahb.run();
+    if (u_ahb.ops[0].error)
+      fail("COMMAND write got ERROR");
+    cycles = -1;
+    status = 0;
+    done_time = 0;
+    for (int i = 1; i <= 16; i++)
+      if (cycles < 0 && u_ahb.ops[i].rdata[1]) begin
+        status = u_ahb.ops[i].rdata;
+        done_time = u_ahb.ops[i].end_time;
+        cycles = $rtoi((done_time - u_ahb.ops[0].end_time) / (2 * hclk_half) + 0.5);
+      end
+    ahb_unlock();
+    if (cycles < 0)
+      wait_command(status, done_time);
+  endtask
+
+  // With no header about, the core answers a command at once, which then
+  // takes at most 15 hclk cycles
+  task automatic command_timing();
+    bit [31:0]     status;
+    bit [31:0]     counts;
+    bit [31:0]     free;
+    int            cycles;
+    int            longest[2] = '{0, 0};
+    realtime       done_time;
+    counts_check_t bounds;
+
+    for (int i = 0; i < 16; i++) begin
+      entry_t e = persistent_entry(tagged_bits(16'hC7A0, i), i % 2);
+      stage(e);
+      wait_hclk($urandom_range(3));
+      #($urandom_range(99) * 0.025);
+      if (i % 4 == 3) begin
+        bounds = model.counts_bounds($realtime);
+        timed_command(COMMAND_READ_COUNTS, status, cycles, done_time);
+        reg_read(REG_COUNTS, counts);
+        reg_read(REG_FREE, free);
+        counts_held = counts;
+        free_held = free;
+        counts_known = 1;
+        if (status[3:2] != CODE_OK)
+          fail($sformatf("READ_COUNTS answered %0d on an idle engine", status[3:2]));
+        if (!model.counts_seen(bounds, counts, free))
+          fail(model.message);
+      end
+      else begin
+        append_id++;
+        e.id = append_id;
+        model.issue_append(e, $realtime);
+        timed_command(COMMAND_APPEND, status, cycles, done_time);
+        code_count[status[3:2]]++;
+        if (status[3:2] != CODE_OK)
+          fail($sformatf("APPEND answered %0d on an idle engine", status[3:2]));
+        if (!model.append_done(e.id, status[3:2], status[15:8], done_time))
+          fail(model.message);
+      end
+      if (cycles < 0 || cycles > 15)
+        fail($sformatf("%s answered at once took more than 15 hclk cycles",
+                       (i % 4 == 3) ? "READ_COUNTS" : "APPEND"));
+      else if (cycles > longest[i % 4 == 3])
+        longest[i % 4 == 3] = cycles;
+    end
+    note($sformatf("commands answered at once: APPEND done after %0d, READ_COUNTS after %0d hclk cycles at most",
+                   longest[0], longest[1]));
+    foreach (model.lists[0][i])
+      send_for(model.lists[0][i]);
+    drain();
+    core_reset_pulse(40.0);
+  endtask
+
   task automatic test_review();
     entry_t   chain[$];
     entry_t   old[$];
     bit [7:0] handle;
+
+    command_timing();
 
     // R1: headers on an empty list, then on a list that empties mid-run
     repeat (24)
@@ -1906,6 +2145,70 @@ module mle_tb;
     drain();
     settle();
     check_counts();
+
+    handle_return();
+  endtask
+
+  // A handle is back in the pool once the result that unlinked its entry
+  // has been taken. Six unlinks wait at res_ on a full pool after their
+  // pass has written the list back, so that only the handles are short.
+  task automatic handle_return();
+    entry_t    e;
+    bit [7:0]  handle;
+    bit [7:0]  freed;
+    int        code;
+    bit [31:0] counts;
+    bit [31:0] free;
+    longint    seen;
+    bit        packed_list;
+
+    core_reset_pulse(40.0);
+    for (int i = 0; i < 256; i++)
+      append_ok(use_once_entry(tagged_bits(16'hE6A0, i), 0), handle);
+    settle();
+    check_counts();
+
+    res_hold = 1;
+    for (int i = 0; i < 6; i++)
+      send_for(model.lists[0][40 * i + 7]);
+    wait (hdr_queue.size() == 0 && !hdr_valid);
+    wait_clk(600);
+    read_counts(counts, free);
+    packed_list = counts[8:0] < 256;
+    if (!packed_list)
+      note("the list still counts the unlinked entries, so LIST_FULL is allowed");
+
+    // Every handle is held while the results wait
+    append(use_once_entry(tagged_bits(16'hE6B0, 0), 0), code, handle);
+    if (code == CODE_OK || (packed_list && code != CODE_NO_HANDLE))
+      fail($sformatf("APPEND answered %0d with every handle held and %0d entries listed", code, counts[8:0]));
+
+    // One result taken, and the APPEND written right behind it gets its handle
+    e = use_once_entry(tagged_bits(16'hE6B0, 1), 0);
+    stage(e);
+    seen = result_count;
+    res_credit = 1;
+    wait (result_count > seen);
+    freed = last_result[15:8];
+    append(e, code, handle);
+    if (packed_list && (code != CODE_OK || handle != freed))
+      fail($sformatf("APPEND right behind the result that freed handle %0d answered %0d with handle %0d",
+                     freed, code, handle));
+
+    // And a READ_COUNTS right behind the next one counts its handle free
+    seen = result_count;
+    res_credit = 1;
+    wait (result_count > seen);
+    read_counts(counts, free);
+    if (free[8:0] != 1)
+      fail($sformatf("FREE %h right behind the result that freed a handle, expected one free handle", free));
+
+    res_hold = 0;
+    res_credit = 0;
+    drain();
+    consume_all();
+    settle();
+    check_empty();
   endtask
 
   // Appends against passes, empty lists and a full pool
