@@ -84,6 +84,159 @@ if {[llength $bare]} {
 note "parasitics $label: SPEF extracted once at typical RC and read unchanged,\
  [llength $bare] drivers or loads without parasitics"
 
+# PORT BUDGET REFERENCE
+# Sign-off reads the blocks and SRAMs as Liberty macros, so at_mean_arrival
+# there takes the mean clock arrival over the level's own registers. Here it
+# would see the registers inside the blocks as well and pick another
+# reference pin, so every port delay is given sign-off's reference instead.
+# Each register of the level's own counts midway between its earliest early
+# and latest late clock arrival at its launching edge, and the reference is
+# the register whose rising edge arrives nearest the mean of these, the
+# first by name among equals. A level without blocks or macros has the same
+# registers here as at sign-off, so there the constraints must already count
+# from this register.
+set block_prefixes [lmap instance $blocks {string cat $instance /}]
+set references [dict create]
+
+proc inside_block {name} {
+    foreach prefix $::block_prefixes {
+        if {[string first $prefix $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc launching_edge {pin} {
+    set launch ""
+    foreach edge [get_timing_edges -from $pin] {
+        if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q" combinational}} {
+            continue
+        }
+        # A clock gate or divider passes the clock on and is no sink.
+        if {[sta::is_clock [$edge to_pin]]} {
+            return ""
+        }
+        set launch [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+    return $launch
+}
+
+# Clock arrivals at a pin, by the edge they started from
+proc clock_latencies {pin transition clock} {
+    set name [get_name $clock]
+    set found [dict create]
+    foreach side {min max} {
+        set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock } [$path tag] -> tag_clock mark] && $tag_clock eq $name} {
+                set source [expr {$mark eq "^" ? "rise" : "fall"}]
+                dict lappend found $source [expr {[$path arrival] - [$clock time $source]}]
+            }
+        }
+        $paths finish
+    }
+    return $found
+}
+
+proc midway {times} {
+    expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+}
+
+# Found once for each clock, as {pin name whole}
+proc port_reference {clock_name given} {
+    global references label
+    if {[dict exists $references $clock_name]} {
+        return [dict get $references $clock_name]
+    }
+    set clock [get_clocks $clock_name]
+    if {[llength $clock] != 1} {
+        error "flat_timing: a port delay names clock $clock_name, which is not one clock"
+    }
+    worst_slack -max
+    set total 0.0
+    set count 0
+    set left_out 0
+    set rising {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set instance [get_cells -of_objects $pin]
+        if {[inside_block $name] || [get_property $instance is_memory] || [get_property $instance is_macro]} {
+            incr left_out
+            continue
+        }
+        set edge [launching_edge $pin]
+        if {$edge eq ""} {
+            continue
+        }
+        set times [concat {*}[dict values [clock_latencies $pin $edge $clock]]]
+        if {![llength $times]} {
+            continue
+        }
+        set total [expr {$total + [midway $times]}]
+        incr count
+        set upright [clock_latencies $pin rise $clock]
+        if {[dict exists $upright rise]} {
+            lappend rising [list $name $pin [midway [dict get $upright rise]]]
+        }
+    }
+    set whole [expr {$left_out == 0}]
+    if {!$count} {
+        # Sign-off counts from the clock's ideal edge when no register of the
+        # level's own takes the clock.
+        dict set references $clock_name [list "" "" $whole]
+        note "reference $label $clock_name: no register of the level's own, port delays from the ideal clock edge"
+        return [dict get $references $clock_name]
+    }
+    if {![llength $rising]} {
+        error "flat_timing: $clock_name reaches every register inverted, so it has no reference pin"
+    }
+    set mean [expr {$total / $count}]
+    set ranked [lmap entry [lsort -index 0 $rising] {
+        list {*}$entry [expr {abs([lindex $entry 2] - $mean)}]
+    }]
+    lassign [lindex [lsort -real -index 3 $ranked] 0] name pin arrival
+    dict set references $clock_name [list $pin $name $whole]
+    set line [format "reference %s %s: %s at %.1f ps, mean %.1f ps over %d registers of the level's own" \
+        $label $clock_name $name [sta::time_sta_ui $arrival] [sta::time_sta_ui $mean] $count]
+    if {$given ne $name} {
+        append line ", in place of $given"
+    }
+    note $line
+    return [dict get $references $clock_name]
+}
+
+proc port_delay {command arguments} {
+    global failures
+    set at [lsearch -exact $arguments -reference_pin]
+    if {$at >= 0} {
+        set clock_at [lsearch -exact $arguments -clock]
+        if {$clock_at < 0} {
+            error "flat_timing: $command with a reference pin and no clock: $arguments"
+        }
+        set clock_name [lindex $arguments $clock_at+1]
+        set given [lindex $arguments $at+1]
+        catch {set given [get_full_name $given]}
+        lassign [port_reference $clock_name $given] pin name whole
+        set right [expr {$name eq "" ? "the ideal clock edge" : "$name, the register nearest the mean"}]
+        set miss "$clock_name port delays count from $given in the constraints, not from $right"
+        if {$whole && $given ne $name && $miss ni $failures} {
+            lappend failures $miss
+        }
+        if {$pin eq ""} {
+            set arguments [lreplace $arguments $at $at+1]
+        } else {
+            lset arguments $at+1 $pin
+        }
+    }
+    sta_$command {*}$arguments
+}
+foreach command {set_input_delay set_output_delay} {
+    rename $command sta_$command
+    proc $command {args} "port_delay $command \$args"
+}
+
 # MODE
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
 # would leave every gated flop untimed in shift and move the mean clock

@@ -133,7 +133,7 @@ MEASURE_FLAT_TILE = $(foreach mode,$(MEASURE_TILE_MODES),$(foreach corner,$(MEAS
 	$(MEASURE)/flat/mle_tile_$(mode)_$(corner).rpt))
 MEASURE_FLAT_TOP = $(foreach mode,$(MEASURE_TOP_MODES),$(foreach corner,$(MEASURE_CORNERS),\
 	$(MEASURE)/flat/mle_top_$(mode)_$(corner).rpt))
-MEASURE_FLAT_LINES := ^flat timing\|^parasitics\|^untimed\|^setup\|^hold\|^run time\|FAIL
+MEASURE_FLAT_LINES := ^flat timing\|^parasitics\|^reference\|^untimed\|^setup\|^hold\|^run time\|FAIL
 
 .PHONY: flat-timing
 flat-timing: $(MEASURE_FLAT_TILE) $(MEASURE_FLAT_TOP)
@@ -204,3 +204,5 @@ measure-cases: $(MEASURE)/mle_tile.scandef
 	    SPEF=$(MEASURE_TILE_RESULTS)/6_final.spef MODE_SDC=tests/cases/measure_flat_fast.sdc $(MEASURE_CASE_FLAT))
 	$(call measure_case,flat_spef,which is missing,\
 	    SPEF=$(MEASURE_CASES)/missing.spef MODE_SDC=constraints/tile/func.sdc $(MEASURE_CASE_FLAT))
+	$(call measure_case,flat_reference,not from .* the register nearest the mean,\
+	    SPEF=$(MEASURE_TILE_RESULTS)/6_final.spef MODE_SDC=tests/cases/measure_flat_reference.sdc $(MEASURE_CASE_FLAT))
