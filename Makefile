@@ -10,11 +10,16 @@ export TMPDIR := /tmp
 all: tile-place top-place
 
 # CONTINUOUS INTEGRATION
-ci: function tile-ci top-ci-placed xprop xprop-selftest
+ci: function bench-selftest tile-ci top-ci-placed xprop xprop-selftest
 
 function:
 	signoff run signoff/mle_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile_function -j 4
 	signoff run signoff/mle_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function -j 8
+
+# Each check of the top-level bench fails on its bad input, an RTL patch
+.PHONY: bench-selftest
+bench-selftest:
+	BENCH_SELFTEST_BUILD=$(CURDIR)/$(BUILD)/bench_selftest sh tests/bench/selftest.sh
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command at both
