@@ -50,6 +50,7 @@ model:
 -include tests/netlist/netlist.mk
 -include scripts/measure.mk
 -include flow/top/grid_ir.mk
+-include flow/handoff/handoff.mk
 
 # PLACED TILE VIEWS
 # CI stops the tile at placement, so the top's synthesis and early checks
