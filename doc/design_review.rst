@@ -184,6 +184,92 @@ Every case below held for the plan as it then stood.
      - ``resets``: ``hresetn`` swept across every ``hclk`` cycle of an APPEND
        handshake, the entry whole or absent. Register port unit test.
 
+Top clock distribution review
+-----------------------------
+
+The section Top clock distribution of the plan was added after the fourth
+top layout and reviewed in the same way, from the requirements and the plan
+alone. The run that covers each finding is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The tiles' stream budgets add up to the period and leave no room for
+       5% OCV on the clock paths that part at the spine centre. Tile 1 to
+       tile 2 comes out about 15 ps short by the plan's figures, and a list
+       read register into ``u_tile0`` about 2 ps short, more if that register
+       sits late against the mean.
+     - high
+     - None in the budgets, which the tile was closed to. The top's sign-off
+       times every tile-to-tile and top-to-tile path with the derates and
+       the tiles' views, so a shortfall shows as a slack miss there.
+     - Sign-off slack at SS and FF and flat timing on top_route_5.
+   * - K2
+     - One BUFx12 delay stage is about 24 ps at SS, wider than the 16 ps
+       window of a balance to within 8 ps, so the balance step cannot
+       always land.
+     - medium
+     - The balance tolerance is half a stage, 12 ps.
+     - The clock stage stops when the balance is not met.
+   * - K3
+     - The tile outline in Tile floorplan (134.5 x 67.2 um) disagrees with
+       the one in Top floorplan (136.62 x 68.31 um), and with it the column
+       positions and channel widths.
+     - medium
+     - Tile floorplan now gives the outline that the floorplan script makes
+       (136.62 x 68.31 um). The scripts take the tile's size from its LEF.
+     - Floorplan checks in CI; die area goals at sign-off.
+   * - K4
+     - A root buffer beside a south-edge pin would sit in the 10 um channel
+       between two tiles, which must stay plain.
+     - medium
+     - The pin's wire runs up the channel to the root buffer in the spine
+       row.
+     - Placement checks of the top.
+   * - K5
+     - The centre and branch buffers drive two arms, about twice the load
+       behind the per-stage figures.
+     - low
+     - None. The clock stage's report gives each trunk net's slew by
+       estimate, and the clock measure reads it on the final layout.
+     - Clock measure on top_route_5.
+   * - K6
+     - The balance is set at SS. With cell delays about halved at FF and
+       wire delays not, the registers come about 12 ps later than the tiles
+       at FF, and tile-to-top hold loses that much.
+     - low
+     - None in the tree. Hold is repaired at FF, and the endpoints that
+       tiles feed get delay cells to a 35 ps margin after global routing.
+     - Sign-off hold at FF on top_route_5.
+   * - K7
+     - In shift the ``clk`` registers sit about 350 ps after the ``hclk``
+       registers, so any crossing without a lockup latch would become a
+       timed path with a large hold miss.
+     - low
+     - None needed: in shift the functional crossings keep a bound with the
+       hold check removed, and only lockup latches carry the scan links.
+     - Sign-off shift mode on top_route_5.
+   * - K8
+     - No check fails on the clock slew of the final layout.
+     - low
+     - The clock measure already reads every clock pin in every mode and
+       corner and fails ``make signoff``. The plan now says so.
+     - Clock measure on top_route_5.
+   * - K9
+     - Top flops ahead of a tile chain launch on the rising edge, so the
+       tile's ``scan_in`` has no half period of hold margin from them, about
+       -30 ps in shift at FF before repair.
+     - low
+     - None. Hold is repaired on every scan input at FF.
+     - Sign-off hold in shift on top_route_5.
+
 Changes after the reviews
 -------------------------
 

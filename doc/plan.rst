@@ -408,9 +408,9 @@ Tile floorplan
 --------------
 
 The tile is 2:1 with its long side east-west, at 58% utilization of the core
-by the placed standard cells. With 4,873 um2 of cells after the scan swap
-and about 2% more from placement buffering, the core comes to 132.3 x 65.1
-um and the die to 134.5 x 67.2 um. The slot stages fall into columns from
+by the placed standard cells. With 5,035 um2 of cells after the scan swap
+and 2.5% more from placement buffering, the core comes to 134.46 x 66.15
+um and the die to 136.62 x 68.31 um. The slot stages fall into columns from
 west to east in pipeline order without placement guidance.
 
 .. list-table::
@@ -573,8 +573,9 @@ We therefore build the distribution in four parts:
   ``u_tile6`` and ``u_tile5`` (x = 354.2 um), right below the centre of the
   tile clock pins. From the west edge a repeated trunk took 226 ps at SS to
   reach that centre.
-* Trunk. A BUFx12 root buffer beside the pin and repeaters up the channel
-  to the spine centre. Repeaters are never more than 80 um apart: at SS a
+* Trunk. The pin's wire runs up the channel, which stays free of cells, to
+  a BUFx12 root buffer in the spine row at the channel's end, and a repeater
+  at the spine centre follows. Repeaters are never more than 80 um apart: at SS a
   BUFx12 stage with 70 to 80 um of wire gives about 36 ps of slew and 46 ps
   of delay by the placement estimate (M5, 19.3 ohm and 0.172 fF per um),
   which leaves a third of the 60 ps clock-path limit for the routed wires.
@@ -592,7 +593,9 @@ We therefore build the distribution in four parts:
   its nearest leaf buffer that no clock gate stops, so it is clocked with
   the registers. A balance step adds BUFx12 delay stages on the register
   branch, or on the tiles' side, until the mean register clock arrival is
-  the mean tile pin arrival plus the tile's 231 ps, within 8 ps at SS.
+  the mean tile pin arrival plus the tile's latency, within 12 ps at SS,
+  which is half a stage. With the 20 ps clock slew that the views now
+  assume, the tile's latency is 237 ps (213.8 and 260.8 ps).
 
 The port registers of both interfaces (header intake at the west end,
 result path at the east end) are leaves of the one register tree, so their
@@ -603,7 +606,9 @@ No repair may change the clock network once it is built. The list of clock
 buffers is written right after the distribution is made, and the clock
 tree's repair and the global routing stage stop when a buffer has been
 added to or taken from it. Each stage from the clock tree on also reports
-its worst slew, capacitance and fanout.
+its worst slew, capacitance and fanout. On the final layout the project's
+clock measure reads the slew at every pin of every clock network in every
+mode at each corner, and ``make signoff`` fails on any pin over 60 ps.
 
 .. list-table::
    :header-rows: 1

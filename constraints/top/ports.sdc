@@ -81,12 +81,15 @@ set_output_delay {*}$outside -max 8000 [get_ports tap_tdo]
 set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
 
 # RESETS
-# The crossing constraints bound each reset from its pin. A zero input delay
-# on the reset's own clock gives those paths a launch clock, so that the
-# paths that the reset bypass opens in shift and capture are timed as well.
-set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival hclk] -max 0 [get_ports hresetn]
-set_input_delay {*}[at_mean_arrival hclk] -min 0 [get_ports hresetn]
-set_input_delay {*}[at_mean_arrival tck] -max 0 [get_ports trst_n]
-set_input_delay {*}[at_mean_arrival tck] -min 0 [get_ports trst_n]
+# The crossing constraints bound each reset from its pin, with the clock
+# latency ignored. A zero input delay on the reset's own clock gives those
+# paths a launch clock, so that the paths that the reset bypass opens in
+# shift and capture are timed as well. It counts from the clock edge at the
+# pin: a reference register would add its latency, which the bound does not
+# take off (-495 ps at SS from rst_n to the result side's synchronizer).
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock hclk -max 0 [get_ports hresetn]
+set_input_delay -clock hclk -min 0 [get_ports hresetn]
+set_input_delay -clock tck -max 0 [get_ports trst_n]
+set_input_delay -clock tck -min 0 [get_ports trst_n]

@@ -7,14 +7,16 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # VIEW CONSTRAINTS
 # The committed constraints with their sourced files inlined and without
-# set_driving_cell. write_timing_model would count the clock driver into
-# every arc, and the top then reads hold about 25 ps better than flat timing.
+# set_driving_cell and set_load. write_timing_model would count the clock
+# driver into every arc, and the top then reads hold about 25 ps better than
+# flat timing. The output loads were counted twice, once in the arc and once
+# by the model's load table, which made clock to output 9 to 15 ps slow at SS.
 proc inline_sdc {path channel} {
     set file [open $path]
     foreach line [split [read $file] "\n"] {
         if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
             inline_sdc $inner $channel
-        } elseif {![regexp {^\s*set_driving_cell\s} $line]} {
+        } elseif {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
             puts $channel $line
         }
     }

@@ -95,6 +95,10 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_SEGMENT = 80
 export CLOCK_TRUNK_BALANCE = 12
+# Port registers within 20 ps of their mean by the estimate, against the
+# 44.4 ps limit, see clock_ports.tcl
+export CLOCK_PORT_SKEW_TARGET = 20
+export CLOCK_PORT_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -1,7 +1,7 @@
 # ECO APPLIED
-# The swaps that eco.tcl chose, made on the routed database as the router
-# wrote it, then the flow's fill, in place of its fill stage. A swap only
-# changes a cell's threshold-voltage flavour, so no wire changes.
+# The swaps and insertions that eco.tcl chose, made on the routed database
+# as the router wrote it, then the flow's fill, in place of its fill stage. A
+# swap only changes a cell's threshold-voltage flavour, so no wire changes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
@@ -30,6 +30,79 @@ foreach line [split [read $swaps] \n] {
 }
 close $swaps
 puts "eco_apply: $count cells swapped"
+
+# INSERTIONS
+# Delay cells at the pins that eco.tcl listed. Every net whose pins changed
+# or moved loses its wires and is routed again. No parasitics are extracted
+# in this session: extraction dropped the router's patch wires (top_route_2).
+# A trial on top_route_4 with four cells routed clean in 64 minutes, since
+# the router assigns tracks to every net again.
+proc eco_net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set entries {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]"
+        }
+        dict set signatures [$net getName] [lsort $entries]
+    }
+    return $signatures
+}
+
+set file [open $::env(RESULTS_DIR)/5_2_eco_inserts.txt]
+set inserts {}
+foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[llength $line] != 2} {
+        error "eco_apply: unparsed line '$line'"
+    }
+    lappend inserts $line
+}
+close $file
+puts "eco_apply: [llength $inserts] delay cells to insert"
+
+if {[llength $inserts]} {
+    set before [eco_net_signatures]
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    set count 0
+    foreach entry $inserts {
+        lassign $entry pin_name cell
+        set pin [get_pins -quiet $pin_name]
+        if {![llength $pin]} {
+            error "eco_apply: no pin $pin_name"
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+        incr count
+    }
+    detailed_placement
+    global_connect
+    set after [eco_net_signatures]
+    set touched 0
+    dict for {name entries} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $entries} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "eco_apply: $touched nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+    }
+}
 
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} {

@@ -11,6 +11,9 @@ clock_split 40 $::env(CTS_BUF_LIST) clkbuf_split
 # REGISTERS AGAINST TILES
 source $::env(TOP_FLOW)/clock_balance.tcl
 
+# PORT REGISTERS
+source $::env(TOP_FLOW)/clock_ports.tcl
+
 # SRAM CLOCKS ON THE LEAVES
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the
 # input of the nearest leaf buffer of its clock's register tree, so that it

@@ -1,0 +1,162 @@
+# PORT REGISTERS
+# Sign-off holds each register on a port path within 44.4 ps of the mean of
+# those registers at every corner. The register tree leaves them where its
+# leaves fall (497 to 569 ps at SS in top_route_5's first clock stage), so
+# the early ones get delay stages on a clock net of their own behind their
+# leaf, until every one lies within the target of the mean at SS.
+
+# Registers reached from a port through combinational cells, or reaching a
+# port through them, as their clock pins
+proc port_register_clock_pins {inputs outputs} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach {ports direction} [list $inputs forward $outputs backward] {
+        set queue {}
+        foreach name $ports {
+            foreach bterm [$block getBTerms] {
+                if {[string match $name [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+                    lappend queue [$bterm getNet]
+                }
+            }
+        }
+        set seen [dict create]
+        while {[llength $queue]} {
+            set net [lindex $queue 0]
+            set queue [lrange $queue 1 end]
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                set output [$iterm isOutputSignal]
+                if {($direction eq "forward" && $output) || ($direction eq "backward" && !$output)} {
+                    continue
+                }
+                if {[string match ICG* [$master getName]]} {
+                    continue
+                }
+                set clock [$inst findITerm CLK]
+                if {$clock ne "NULL"} {
+                    dict set found [$clock getName] $clock
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other getNet] eq "NULL" || [[$other getMTerm] getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {($direction eq "forward" && [$other isOutputSignal]) || \
+                        ($direction eq "backward" && [$other isInputSignal])} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc port_register_spread {pins} {
+    set sum 0.0
+    set arrivals {}
+    foreach iterm $pins {
+        set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+        if {$arrival eq ""} {
+            error "clock_ports: [$iterm getName] has no clock arrival"
+        }
+        lappend arrivals [list $iterm $arrival]
+        set sum [expr {$sum + $arrival}]
+    }
+    return [list [expr {$sum / [llength $pins]}] $arrivals]
+}
+
+estimate_parasitics -placement
+set port_pins {}
+foreach iterm [port_register_clock_pins {hdr_valid hdr_data* res_ready scan_in* rst_n} {hdr_ready res_valid res_data*}] {
+    set clocks [get_property [get_pins [$iterm getName]] clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk"} {
+        lappend port_pins $iterm
+    }
+}
+if {![llength $port_pins]} {
+    error "clock_ports: no port register found"
+}
+# A delay stage behind the leaf for the early ones. The late ones move to a
+# tree buffer of their own two stages up, which skips the leaf buffer and the
+# one ahead of it.
+proc clock_port_stage {net iterms cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_port_delay_*]]
+    set new_net [odb::dbNet_create $block clk_port_delay_net_$index]
+    $new_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $master clk_port_delay_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+}
+
+set target $::env(CLOCK_PORT_SKEW_TARGET)
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    lassign [port_register_spread $port_pins] mean arrivals
+    set early [dict create]
+    set late [dict create]
+    set worst 0.0
+    foreach entry $arrivals {
+        lassign $entry iterm arrival
+        set worst [expr {max($worst, abs($arrival - $mean))}]
+        if {$arrival < $mean - $target} {
+            dict lappend early [[$iterm getNet] getName] $iterm
+        } elseif {$arrival > $mean + $target} {
+            dict lappend late [[$iterm getNet] getName] $iterm
+        }
+    }
+    puts [format "clock_ports: %d port registers, mean %.1f ps, worst %.1f ps from it, %d early and %d late leaves" \
+        [llength $port_pins] $mean $worst [dict size $early] [dict size $late]]
+    if {![dict size $early] && ![dict size $late]} {
+        break
+    }
+    dict for {net_name iterms} $early {
+        clock_port_stage [[ord::get_db_block] findNet $net_name] $iterms $::env(CLOCK_PORT_DELAY_CELL)
+        incr added
+    }
+    dict for {net_name iterms} $late {
+        set net [[ord::get_db_block] findNet $net_name]
+        for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                set net "NULL"
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$net eq "NULL"} {
+            continue
+        }
+        clock_port_stage $net $iterms $::env(CTS_BUF_LIST)
+        incr added
+    }
+}
+global_connect
+puts "clock_ports: $added delay stages"
