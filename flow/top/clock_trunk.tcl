@@ -23,9 +23,12 @@ proc clock_trunk_tile_latency {liberty} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-proc clock_trunk_buffer {name x y input_net} {
+proc clock_trunk_buffer {name x y input_net {cell ""}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_CELL)]
+    if {$cell eq ""} {
+        set cell $::env(CLOCK_TRUNK_CELL)
+    }
+    set master [[ord::get_db] findMaster $cell]
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $input_net
     set net [odb::dbNet_create $block ${name}_net]
@@ -37,8 +40,9 @@ proc clock_trunk_buffer {name x y input_net} {
 }
 
 # Repeaters at equal steps from one point to another, none further apart
-# than the segment length; returns the net of the last one, at the end point.
-proc clock_trunk_line {name from to input_net} {
+# than the segment length; returns the net of the last one, at the end point,
+# which is of the given cell.
+proc clock_trunk_line {name from to input_net {last_cell ""}} {
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -47,7 +51,7 @@ proc clock_trunk_line {name from to input_net} {
     for {set step 1} {$step <= $steps} {incr step} {
         set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
         set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
-        set net [clock_trunk_buffer ${name}_$step $x $y $net]
+        set net [clock_trunk_buffer ${name}_$step $x $y $net [expr {$step == $steps ? $last_cell : ""}]]
     }
     return $net
 }
@@ -140,9 +144,12 @@ set centre_net [clock_trunk_line clk_trunk [list $root_x $root_y] [list $centre_
 # column to a driver beside the clock pin of its north and its south tile.
 # The drivers sit in the spine's row next to the tile edge.
 set driver_offset [expr {round(1.5 * $dbu)}]
-set tiles_net [clock_trunk_buffer clk_trunk_tiles $centre_x $spine_y $centre_net]
+# The buffers at the centre and at the branch points drive two arms of 73 um
+# each, and the placement estimate gave BUFx12 there 52 ps of slew.
+set tiles_net [clock_trunk_buffer clk_trunk_tiles $centre_x $spine_y $centre_net $::env(CLOCK_TRUNK_BRANCH_CELL)]
 foreach side {west east} side_x [list $west_x $east_x] first {0 2} {
-    set side_net [clock_trunk_line clk_trunk_$side [list $centre_x $spine_y] [list $side_x $spine_y] $tiles_net]
+    set side_net [clock_trunk_line clk_trunk_$side [list $centre_x $spine_y] [list $side_x $spine_y] $tiles_net \
+        $::env(CLOCK_TRUNK_BRANCH_CELL)]
     foreach column [list $first [expr {$first + 1}]] {
         set column_x [lindex $columns $column]
         set column_net [clock_trunk_line clk_trunk_column$column [list $side_x $spine_y] [list $column_x $spine_y] $side_net]

@@ -134,4 +134,5 @@ if {$violations ne "" && $violations > 0} {
     error "$violations placement violations after the clock tree repair"
 }
 clock_network_check $::env(RESULTS_DIR)/4_clock_buffers.txt "clock tree repair"
+estimate_parasitics -placement
 electrical_report "after the clock tree repair"
