@@ -17,10 +17,18 @@ proc clock_network_buffers {} {
     return [lsort -unique $names]
 }
 
+# The list is written once the network is legal, and its buffers are fixed
+# in place: the legalizations after the timing and hold repairs had moved
+# split buffers away and left a net at 76.5 ps.
 proc clock_network_write {path} {
+    set names [clock_network_buffers]
     set file [open $path w]
-    puts $file [join [clock_network_buffers] "\n"]
+    puts $file [join $names "\n"]
     close $file
+    set block [ord::get_db_block]
+    foreach name $names {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
 }
 
 proc clock_network_check {path stage} {
@@ -49,11 +57,8 @@ proc clock_network_check {path stage} {
     }
 }
 
-# Worst slew, capacitance and fanout at every corner, and the worst slew in
-# the clock network
-proc electrical_report {stage} {
-    puts "electrical: $stage"
-    report_check_types -max_slew -max_capacitance -max_fanout
+# Worst slew in the clock network, and its pin
+proc clock_network_worst_slew {} {
     set worst 0.0
     set worst_pin ""
     foreach net [clock_split_nets] {
@@ -65,5 +70,14 @@ proc electrical_report {stage} {
             }
         }
     }
+    return [list $worst $worst_pin]
+}
+
+# Worst slew, capacitance and fanout at every corner, and the worst slew in
+# the clock network
+proc electrical_report {stage} {
+    puts "electrical: $stage"
+    report_check_types -max_slew -max_capacitance -max_fanout
+    lassign [clock_network_worst_slew] worst worst_pin
     puts [format "electrical: worst clock network slew %.1f ps at %s" $worst $worst_pin]
 }

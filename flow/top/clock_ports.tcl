@@ -90,24 +90,25 @@ if {![llength $port_pins]} {
 # one ahead of it.
 proc clock_port_stage {net iterms cell} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
+    set dbu [$block getDefUnits]
     set index [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_port_delay_*]]
-    set new_net [odb::dbNet_create $block clk_port_delay_net_$index]
-    $new_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $master clk_port_delay_$index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
+    set pins {}
     set sum_x 0
     set sum_y 0
     foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $new_net
+        lappend pins [get_pins [$iterm getName]]
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
     }
-    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-    $buffer setPlacementStatus PLACED
+    set location [list [expr {$sum_x / double([llength $iterms]) / $dbu}] [expr {$sum_y / double([llength $iterms]) / $dbu}]]
+    set made [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
+        -load_pins_on_diff_nets -location $location -buffer_name clk_port_delay_$index -net_name clk_port_delay_net_$index]
+    set buffer [$block findInst [get_full_name $made]]
+    if {$buffer eq "NULL"} {
+        error "clock_ports: insert_buffer made no clk_port_delay_$index"
+    }
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
 }
 
 set target $::env(CLOCK_PORT_SKEW_TARGET)

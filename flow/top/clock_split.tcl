@@ -190,17 +190,22 @@ proc clock_split_pass {target_ps buffer_cell prefix pass} {
                 set y [expr {([lindex $driver_xy 1] + $y) / 2}]
             }
             set name ${prefix}_${pass}_$added
-            set buffer [odb::dbInst_create $block $master $name]
-            set new_net [odb::dbNet_create $block ${prefix}_net_${pass}_$added]
-            $new_net setSigType CLOCK
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $new_net
+            # Through the resizer, which keeps the timer's wires up to date:
+            # buffers made in the database directly kept the wires of their
+            # nets from before the split until the next session.
+            set dbu [$block getDefUnits]
+            set pins {}
             foreach iterm $group {
-                $iterm disconnect
-                $iterm connect $new_net
+                lappend pins [get_pins [$iterm getName]]
             }
-            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-            $buffer setPlacementStatus PLACED
+            set made [insert_buffer -buffer_cell [$master getName] -net [get_nets [$net getName]] -load_pins $pins \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name ${prefix}_net_${pass}_$added]
+            set buffer [$block findInst [get_full_name $made]]
+            if {$buffer eq "NULL"} {
+                error "clock_split: insert_buffer made no $name ($made)"
+            }
+            [[$buffer findITerm Y] getNet] setSigType CLOCK
             incr added
         }
     }

@@ -94,6 +94,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 # (about 24 ps at SS).
 export CLOCK_TRUNK_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_BRANCH_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_SRAM_CELL = BUFx24_ASAP7_75t_L
 export CLOCK_TRUNK_SEGMENT = 80
 export CLOCK_TRUNK_BALANCE = 12
 # Port registers within 20 ps of their mean by the estimate, against the

@@ -17,7 +17,8 @@ source $::env(TOP_FLOW)/clock_ports.tcl
 # SRAM CLOCKS ON THE LEAVES
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the
 # input of the nearest leaf buffer of its clock's register tree, so that it
-# sees the leaf's latency without loading the leaf.
+# sees the leaf's latency without loading the leaf. A list SRAM's two clock
+# pins take 50 fF, which gave a BUFx12 63.6 ps of slew, so it is a BUFx24.
 # Only leaves whose path from the port passes no clock gate serve: in
 # top_route_2 u_list_ram5 was put on a gated leaf, which stopped its clock
 # whenever that gate's registers held (gate-level runs failed, and equiv
@@ -78,7 +79,8 @@ dict for {key pin_names} $srams {
     if {$best eq ""} {
         error "no $root leaf for $inst_name"
     }
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_[string map {. _} $inst_name]]
+    set sram_master [[ord::get_db] findMaster $::env(CLOCK_SRAM_CELL)]
+    set buffer [odb::dbInst_create $block $sram_master clkbuf_sram_[string map {. _} $inst_name]]
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block clknet_sram_[string map {. _} $inst_name]]
     $net setSigType CLOCK
@@ -86,21 +88,29 @@ dict for {key pin_names} $srams {
     foreach pin_name $pin_names {
         [$inst findITerm $pin_name] connect $net
     }
-    $buffer setLocation [expr {$pin_x - [[$best getMaster] getWidth] / 2}] $pin_y
+    $buffer setLocation [expr {$pin_x - [$sram_master getWidth] / 2}] $pin_y
     $buffer setPlacementStatus PLACED
     puts "CTS: $inst_name on its own buffer beside [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 global_connect
 
 # SPLITS AFTER LEGALIZATION
-# Legalization moves some split buffers away from their groups' centres, so
-# the clock nets are split once more on legal positions.
-detailed_placement
-clock_split 40 $::env(CTS_BUF_LIST) clkbuf_resplit
-detailed_placement
+# Legalization moves some split buffers away from their groups' centres (one
+# net went from under 40 to 76.5 ps), so the clock nets are split again on
+# legal positions until legalization leaves them under the target.
+source $::env(TOP_FLOW)/clock_check.tcl
+for {set round 0} {$round < 4} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [clock_network_worst_slew] worst worst_pin
+    puts [format "clock_split: legal round %d, worst clock network slew %.1f ps at %s" $round $worst $worst_pin]
+    if {$worst <= 50} {
+        break
+    }
+    clock_split 40 $::env(CTS_BUF_LIST) clkbuf_resplit$round
+}
 
 # CLOCK NETWORK AS BUILT
-source $::env(TOP_FLOW)/clock_check.tcl
 clock_network_write $::env(RESULTS_DIR)/4_clock_buffers.txt
 
 # SCAN LINKS BY CLOCK LEAF
