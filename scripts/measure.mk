@@ -206,3 +206,18 @@ measure-cases: $(MEASURE)/mle_tile.scandef
 	    SPEF=$(MEASURE_CASES)/missing.spef MODE_SDC=constraints/tile/func.sdc $(MEASURE_CASE_FLAT))
 	$(call measure_case,flat_reference,not from .* the register nearest the mean,\
 	    SPEF=$(MEASURE_TILE_RESULTS)/6_final.spef MODE_SDC=tests/cases/measure_flat_reference.sdc $(MEASURE_CASE_FLAT))
+
+# SCAN LINKS
+# The worst setup link out of a tile chain's lockup latch in each mode at SS,
+# for the run record
+SCAN_LINK_LOGS = $(foreach mode,$(MEASURE_TOP_MODES),$(MEASURE)/scan_links/$(mode)_slow.log)
+
+$(MEASURE)/scan_links/%_slow.log: measure-force
+	@mkdir -p $(@D)
+	DATABASE=$(MEASURE_TOP_RESULTS)/6_final.odb SPEF=$(MEASURE_TOP_RESULTS)/6_final.spef MODE=$* CORNER=slow \
+	    MODE_SDC=constraints/top/$*.sdc LIBERTY="$(MEASURE_CELLS_slow) $(MEASURE_TILE_VIEWS)/mle_tile_slow.lib $(MEASURE_SRAMS)" \
+	    $(MEASURE_OPENROAD) scripts/scan_links.tcl > $@ 2>&1
+
+.PHONY: scan-links
+scan-links: $(SCAN_LINK_LOGS)
+	@grep -h "^scan links" $^
