@@ -31,7 +31,7 @@ proc clock_network_write {path} {
     }
 }
 
-proc clock_network_check {path stage} {
+proc clock_network_check {path stage {allowed ""}} {
     if {![file readable $path]} {
         error "clock_network_check: no clock buffer list $path"
     }
@@ -41,7 +41,7 @@ proc clock_network_check {path stage} {
     set after [clock_network_buffers]
     set added {}
     foreach name $after {
-        if {[lsearch -sorted -exact $before $name] < 0} {
+        if {[lsearch -sorted -exact $before $name] < 0 && ($allowed eq "" || ![string match $allowed $name])} {
             lappend added $name
         }
     }

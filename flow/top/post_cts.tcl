@@ -144,5 +144,20 @@ if {$violations ne "" && $violations > 0} {
     error "$violations placement violations after the clock tree repair"
 }
 clock_network_check $::env(RESULTS_DIR)/4_clock_buffers.txt "clock tree repair"
+
+# LAST SPLIT
+# The slews read after the repairs came out higher than those read right
+# after the SRAMs were hung on (67.2 against 45.3 ps at one SRAM buffer's
+# input, a net of 68 um), so the clock nets are split once more here. Only
+# these splits may join the list.
+estimate_parasitics -placement
+lassign [clock_network_worst_slew] worst worst_pin
+puts [format "clock_split: after the repairs, worst clock network slew %.1f ps at %s" $worst $worst_pin]
+if {$worst > 50} {
+    clock_split 40 $::env(CTS_BUF_LIST) clkbuf_last
+    detailed_placement
+    clock_network_check $::env(RESULTS_DIR)/4_clock_buffers.txt "last split" clkbuf_last_*
+    clock_network_write $::env(RESULTS_DIR)/4_clock_buffers.txt
+}
 estimate_parasitics -placement
 electrical_report "after the clock tree repair"
