@@ -33,6 +33,10 @@ puts "grt_hold: [llength $candidates] endpoints fed by tiles under $margin ps of
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 hold_fix_pins $candidates $margin hold_fix_grt
+# Any other endpoint that the repair left under the flow's margin gets a
+# delay cell too (u_result.fifo_data[777]/SI stayed at -25.9 ps in
+# top_route_5).
+hold_fix $::env(HOLD_SLACK_MARGIN) hold_fix_grt_left
 
 # DESIGN REPAIR AFTER TIMING REPAIR
 # In top_route_4 the timing repair here took a buffer off a 295 um wire and
