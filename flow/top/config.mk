@@ -114,6 +114,12 @@ export SETUP_SLACK_MARGIN = 5
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_hold.tcl
 export TILE_HOLD_MARGIN = 35
 
+# ECO
+# Delay cells for the hold left after the flavour swaps, see eco_apply.tcl.
+# At 0 the stage makes the swaps alone and reports the cells it left out; the
+# insertion takes a detailed route of about an hour.
+export ECO_INSERTS = 1
+
 # FINISH
 export TILE_GDS ?= $(REPO)/build/tile/results/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)

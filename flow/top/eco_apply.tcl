@@ -67,7 +67,12 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco_apply: [llength $inserts] delay cells to insert"
 
-if {[llength $inserts]} {
+if {[llength $inserts] && !$::env(ECO_INSERTS)} {
+    puts "eco_apply: ECO_INSERTS is 0, [llength $inserts] delay cells left out"
+    foreach entry $inserts {
+        puts "eco_apply: left out $entry"
+    }
+} elseif {[llength $inserts]} {
     set before [eco_net_signatures]
     global_route -start_incremental
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
