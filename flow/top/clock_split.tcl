@@ -129,6 +129,17 @@ proc clock_split_pass {target_ps buffer_cell prefix pass} {
         if {![llength $loads]} {
             continue
         }
+        # A net with one load is split only over a long wire: each split of
+        # a short one put a buffer halfway and the next pass did it again,
+        # which stacked five buffers ahead of one flop (top_route_5's first
+        # clock stage, u_result.fifo_data[777], 60 ps late and -35 ps hold).
+        if {[llength $loads] == 1 && $driver ne ""} {
+            lassign [clock_split_centre [list $driver]] driver_x driver_y
+            lassign [clock_split_centre $loads] load_x load_y
+            if {abs($driver_x - $load_x) + abs($driver_y - $load_y) < 60 * [[ord::get_db_block] getDefUnits]} {
+                continue
+            }
+        }
         # The tiles' clock pins keep the tree builder's branches, which
         # balance them against the tiles' internal insertion delay: split,
         # they came 120 ps later than the top's flops (top_route_2).
