@@ -112,6 +112,7 @@ export SETUP_SLACK_MARGIN = 5
 # Delay cells after the flow's repair on the top registers that tiles feed,
 # see grt_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_hold.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export TILE_HOLD_MARGIN = 35
 
 # ECO

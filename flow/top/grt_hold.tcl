@@ -13,6 +13,17 @@ source $::env(TOP_FLOW)/hold_fix.tcl
 source $::env(TOP_FLOW)/clock_split.tcl
 source $::env(TOP_FLOW)/clock_check.tcl
 
+# REPAIR
+# The flow's own repair at this stage is off (SKIP_INCREMENTAL_REPAIR): its
+# hold pass legalized the whole top after every move and had not finished
+# after 30 minutes in top_route_5. The design and setup repairs run here, and
+# hold is mended by the delay cells below.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+estimate_parasitics -global_routing
+
 set margin $::env(TILE_HOLD_MARGIN)
 set candidates {}
 foreach pin [hold_fix_endpoints] {
@@ -30,7 +41,6 @@ foreach pin [hold_fix_endpoints] {
 }
 puts "grt_hold: [llength $candidates] endpoints fed by tiles under $margin ps of hold"
 
-global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 hold_fix_pins $candidates $margin hold_fix_grt
 # Any other endpoint that the repair left under the flow's margin gets a
