@@ -369,7 +369,8 @@ Layers and area
 The outline is 686.124 x 154.98 um (106,335 um2). Inside it the block uses
 M1 to M7 for signals and M8 and M9 for its power mesh alone. The abstract
 obstructs the whole outline on M1 to M9, so the chip routes nothing over the
-block and reaches it only at its pins. The signal pins (top_route_4) are:
+block and reaches it only at its pins. The signal pins (top_route_4, and
+``clk`` from top_route_5 on) are:
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +379,12 @@ block and reaches it only at its pins. The signal pins (top_route_4) are:
      - Pins
      - Layers
    * - west, at the spine (y = 73.7 to 81.3 um)
-     - ``clk``, ``rst_n``, ``hdr_valid``, ``hdr_ready``, ``hdr_data``
+     - ``rst_n``, ``hdr_valid``, ``hdr_ready``, ``hdr_data``
      - M4 and M6
+   * - south, x = 354.2 um, in the channel between ``u_tile6`` and
+       ``u_tile5`` (top_route_5)
+     - ``clk``
+     - M5
    * - east, at the spine (y = 73.5 to 81.5 um)
      - ``res_ready``, ``res_valid``, ``res_data``
      - M4 and M6
