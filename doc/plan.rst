@@ -616,21 +616,27 @@ mode at each corner, and ``make signoff`` fails on any pin over 60 ps.
    * - At SS
      - top_route_4
      - Planned
+     - top_route_5, global routing
    * - tile clock pins
      - 496 to 542 ps, up to 198.5 ps of slew
      - about 320 ps, under 20 ps of slew
+     - 312.5 to 325.6 ps, 12.8 ps of slew
    * - top registers (mean)
      - about 800 ps
      - about 550 ps
+     - 581.9 ps
    * - SRAM clock pins
      - 821 to 838 ps
      - within a leaf buffer of the registers
+     - 570.6 to 598.5 ps
    * - worst clock-path slew
      - 198.5 ps
      - under 60 ps routed, 40 ps by estimate
+     - 64.4 ps at a dummy load of the tree builder, by estimate
    * - port register skew
      - 58.8 ps
      - under 36 ps
+     - 16.3 ps from the mean at the clock stage, by estimate
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

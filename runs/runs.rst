@@ -132,6 +132,16 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 4,932 (own cells)
      - 22,799 synthesized
+   * - top_route_5
+     - 90e782a
+     - global routing
+     - +3.4
+     - 0.0
+     - +7.2 (flow, FF)
+     - 0
+     - not routed
+     - not read
+     - not read
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
