@@ -28,17 +28,22 @@ Changes against top_route_4
        tiles' latency from their view; split buffers fixed once legal; the
        clock network frozen after the clock stage (see the plan, Top clock
        distribution)
-     - FILLED BELOW
+     - at global routing: tile clock pins 312.5 to 325.6 ps with 12.8 ps of
+       slew, registers at a mean of 581.9 ps, SRAMs at 570.6 to 598.5 ps;
+       not yet measured on routed wires
    * - port register skew 58.8 ps at SS (intake registers early)
      - ``clock_ports.tcl``: the 373 registers on port paths found by
        tracing from the ports; early ones get a delay stage behind their
        leaf, late ones a tree buffer two stages up, to 20 ps of the mean
-     - FILLED BELOW
+     - 16.3 ps from the mean at the clock stage by estimate; sign-off's
+       figure not yet read
    * - scan link from ``u_tile2/scan_out[6]`` to a far spine flop, -167.7 ps
        at SS in func, mbist and capture
      - the top flop after each tile chain and the one before each tile's
        ``scan_in`` are the share's flops nearest those pins
-     - FILLED BELOW
+     - no setup miss on a scan link at global routing by the flow's
+       constraints (worst setup +3.4 ps); ``make scan-links`` not yet run on
+       this layout
    * - slew 0.63 ns on a 295 um wire after the repair at global routing
        removed its buffer
      - buffer removal off (``SKIP_BUFFER_REMOVAL``); at global routing the
@@ -46,11 +51,12 @@ Changes against top_route_4
        repair, delay cells for hold, design repair again, and a report of
        the worst slew, capacitance and fanout at every stage after the
        clock tree
-     - FILLED BELOW
+     - worst data slew 317.3 ps against 320 ps after global routing
    * - two reset registers untimed in shift and capture
      - every reset port has a zero input delay on its own clock in every
        mode, counted from the clock edge at the pin
-     - FILLED BELOW
+     - the flat check on top_route_4's netlists reported no untimed
+       endpoint with this constraint
 
 Clock stage and global routing
 ------------------------------
@@ -85,3 +91,24 @@ arrivals at SS with global-routing parasitics (func): tile clock pins 312.5
 to 325.6 ps with 12.8 ps of slew, top registers 409.0 to 701.7 ps (mean
 581.9 ps), SRAM clock pins 570.6 to 598.5 ps; worst clock network slew
 64.4 ps at the dummy load ``clkload22``.
+
+Detailed routing
+----------------
+
+The router reported 15,265 violations after its first pass, then 2,573,
+1,837, 55, 14 and 6. Its seventh pass had run for more than 18 minutes on
+those 6 violations, about 100 minutes after routing began, when the session
+ended, so no routed database was written and the ECO, fill, GDS, sign-off
+and the project's checks were not run on this layout. The global routing
+database (``5_1_grt.odb``) stands in the build folder. Where the six
+violations lie was not read.
+
+Not run or not read
+-------------------
+
+* detailed routing to the end, the ECO stage, fill and GDS;
+* the sign-off run and the project's own checks on this layout, so no
+  routed or signed-off figure of the new clock distribution exists yet;
+* the worst scan link per mode (``make scan-links``); on top_route_4's
+  layout the same script reports -163.2 ps at SS in func, mbist and
+  capture from ``u_tile2/scan_out[6]``, and +93.3 ps in shift.
