@@ -134,12 +134,12 @@ Overflow and DRC count only once a run has routed.
      - 22,799 synthesized
    * - top_route_5
      - 90e782a
-     - global routing; detailed routing stopped in its seventh pass
+     - detailed routing (timing at global routing)
      - +3.4
      - 0.0
      - +7.2 (flow, FF)
      - 0
-     - 6 (seventh pass unfinished)
+     - 0
      - not read
      - not read
 

@@ -96,17 +96,17 @@ Detailed routing
 ----------------
 
 The router reported 15,265 violations after its first pass, then 2,573,
-1,837, 55, 14 and 6. Its seventh pass had run for more than 18 minutes on
-those 6 violations, about 100 minutes after routing began, when the session
-ended, so no routed database was written and the ECO, fill, GDS, sign-off
-and the project's checks were not run on this layout. The global routing
-database (``5_1_grt.odb``) stands in the build folder. Where the six
-violations lie was not read.
+1,837, 55, 14, 6 and 0, in 2 hours 8 minutes on 8 threads (the seventh
+pass alone took about 30 minutes over its last 6 violations), and wrote
+``5_2_route.odb`` with no violation and no antenna fault. The session ended
+while the ECO stage was extracting parasitics, so the ECO, fill, GDS,
+sign-off and the project's checks were not run on this layout. The routed
+database stands in the build folder for the next session.
 
 Not run or not read
 -------------------
 
-* detailed routing to the end, the ECO stage, fill and GDS;
+* the ECO stage, fill and GDS;
 * the sign-off run and the project's own checks on this layout, so no
   routed or signed-off figure of the new clock distribution exists yet;
 * the worst scan link per mode (``make scan-links``); on top_route_4's
