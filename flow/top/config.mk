@@ -119,9 +119,7 @@ export TILE_HOLD_MARGIN = 35
 # Delay cells for the hold left after the flavour swaps, see eco_apply.tcl.
 # At 0 the stage makes the swaps alone and reports the cells it left out; the
 # insertion takes a detailed route of about an hour.
-# top_route_5 ran with 0: its detailed route ended too late in the session
-# for another hour of routing.
-export ECO_INSERTS = 0
+export ECO_INSERTS = 1
 
 # FINISH
 export TILE_GDS ?= $(REPO)/build/tile/results/6_final.gds
