@@ -120,6 +120,9 @@ export TILE_HOLD_MARGIN = 35
 # At 0 the stage makes the swaps alone and reports the cells it left out; the
 # insertion takes a detailed route of about an hour.
 export ECO_INSERTS = 1
+# Slew at SS above which a net gets a buffer, 95% of Liberty's 320 ps: the
+# rest covers the difference between the flow's extraction and sign-off's.
+export ECO_SLEW_LIMIT = 304
 
 # FINISH
 export TILE_GDS ?= $(REPO)/build/tile/results/6_final.gds

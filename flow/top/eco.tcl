@@ -219,6 +219,18 @@ foreach pin [hold_fix_endpoints] {
 close $inserts
 puts "eco: $inserted delay cells to insert"
 
+# SLEW LIST
+# Nets with a pin over ECO_SLEW_LIMIT at SS get a buffer between driver and
+# loads, see eco_slew.tcl.
+source $::env(TOP_FLOW)/eco_slew.tcl
+set slew_entries [eco_slew_list $::env(ECO_SLEW_LIMIT) $::env(REPORTS_DIR)/5_2_eco_slew.rpt BUFx4f_ASAP7_75t_R]
+set slews [open $::env(RESULTS_DIR)/5_2_eco_slew.txt w]
+foreach entry $slew_entries {
+    puts $slews $entry
+}
+close $slews
+puts "eco: [llength $slew_entries] nets to buffer for slew"
+
 # SWAP LIST
 set swaps [open $::env(RESULTS_DIR)/5_2_eco_swaps.txt w]
 set count 0

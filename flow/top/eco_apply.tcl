@@ -67,12 +67,26 @@ foreach line [split [read $file] \n] {
 close $file
 puts "eco_apply: [llength $inserts] delay cells to insert"
 
-if {[llength $inserts] && !$::env(ECO_INSERTS)} {
-    puts "eco_apply: ECO_INSERTS is 0, [llength $inserts] delay cells left out"
-    foreach entry $inserts {
+set file [open $::env(RESULTS_DIR)/5_2_eco_slew.txt]
+set slews {}
+foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "eco_apply: unparsed line '$line'"
+    }
+    lappend slews $line
+}
+close $file
+puts "eco_apply: [llength $slews] slew buffers to insert"
+
+if {([llength $inserts] || [llength $slews]) && !$::env(ECO_INSERTS)} {
+    puts "eco_apply: ECO_INSERTS is 0, [llength $inserts] delay cells and [llength $slews] slew buffers left out"
+    foreach entry [concat $inserts $slews] {
         puts "eco_apply: left out $entry"
     }
-} elseif {[llength $inserts]} {
+} elseif {[llength $inserts] || [llength $slews]} {
     set before [eco_net_signatures]
     global_route -start_incremental
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -84,6 +98,33 @@ if {[llength $inserts] && !$::env(ECO_INSERTS)} {
             error "eco_apply: no pin $pin_name"
         }
         insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+        incr count
+    }
+    set count 0
+    foreach entry $slews {
+        lassign $entry net_name cell x y load_names
+        set loads {}
+        foreach name $load_names {
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                error "eco_apply: no single pin $name"
+            }
+            lappend loads $pin
+        }
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+        # the buffer is the new driver of the loads; the tool may append a
+        # number to the name given
+        set inst ""
+        foreach iterm [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq "" || [[$inst getMaster] getName] ne $cell} {
+            error "eco_apply: no $cell drives the loads of $net_name"
+        }
+        puts "eco_apply: [$inst getName] on $net_name at [$inst getLocation] for $x $y um"
         incr count
     }
     detailed_placement
