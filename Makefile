@@ -60,7 +60,8 @@ PLACED_CORNER_slow := WC
 PLACED_CORNER_typ := TC
 PLACED_CORNER_fast := BC
 
-$(TILE_PLACED_VIEWS)/mle_tile_%.lib: $(BUILD)/tile/results/3_place.odb flow/tile/views_placed.tcl $(wildcard constraints/tile/*.sdc)
+STAMP_FILES_tile_views_placed := flow/tile/views_placed.tcl $(wildcard constraints/tile/*.sdc)
+$(TILE_PLACED_VIEWS)/mle_tile_%.lib: $(BUILD)/tile/results/3_place.odb $(STAMP_DIR)/tile_views_placed.sha
 	@mkdir -p $(@D)
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/views_placed.tcl RUN_LOG_NAME_STEM=views_placed_$* \
 	    CORNERS= CORNER=$(PLACED_CORNER_$*) VIEW=$* VIEWS_DIR=$(CURDIR)/$(TILE_PLACED_VIEWS)

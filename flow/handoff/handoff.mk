@@ -1,3 +1,5 @@
+include flow/stamp.mk
+
 HANDOFF := build/handoff
 HANDOFF_TOP_RESULTS ?= build/top/results
 HANDOFF_TILE_RESULTS ?= build/tile/results
@@ -138,8 +140,10 @@ $(foreach mode,$(HANDOFF_TOP_MODES),$(eval $(call handoff_sdc,mle_top,$(HANDOFF_
 # and at the top test_mode, left free, as the flow leaves them, so that the
 # models keep the arcs of the test ports. The abstract comes with SS.
 # $(1) design, $(2) results, $(3) corner, $(4) block views, $(5) settings
+STAMP_FILES_handoff_views := $(HANDOFF_DIR)/views.tcl
+STAMP_TEXT_handoff_views = $(foreach view,slow typ fast,$(view) $(TILE_CLOCK_SLEW_$(view)))
 define handoff_views
-$(HANDOFF)/$(1)/$(1)_$(3).lib: $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/views.tcl $(4) flow/tile/tile.mk
+$(HANDOFF)/$(1)/$(1)_$(3).lib: $(HANDOFF)/$(1)/$(1)_func.sdc $(STAMP_DIR)/handoff_views.sha $(4)
 	$$(call handoff_run,$(HANDOFF_LOGS)/views_$(1)_$(3).log,\
 	    DESIGN=$(1) DATABASE=$(2)/6_final.odb SPEF=$(2)/6_final.spef CORNER=$(3) \
 	    VIEW_SDC=$(HANDOFF_WORK)/$(1)_views.sdc OUT_DIR=$(HANDOFF)/$(1) LIBERTY="$$(HANDOFF_CELLS_$(3)) $(4)" \
@@ -168,7 +172,8 @@ $(HANDOFF)/mle_top/mle_top.lef: $(HANDOFF)/mle_top/mle_top_SS.lib
 # folder.
 HANDOFF_SCAN = CHAINS=16 CHAIN_SPREAD_PCT=2 SCAN_WIRE_MAX_PCT=4 SYNC_FIRST_STAGE='*u_sync*stage1*'
 
-$(HANDOFF)/mle_tile/mle_tile.scandef: $(HANDOFF_WORK)/mle_tile.sources scripts/scan_chains.tcl
+STAMP_FILES_scan_chains := scripts/scan_chains.tcl
+$(HANDOFF)/mle_tile/mle_tile.scandef: $(HANDOFF_WORK)/mle_tile.sources $(STAMP_DIR)/scan_chains.sha
 	$(call handoff_run,$(HANDOFF_LOGS)/scan_chains_tile.log,\
 	    DATABASE=$(HANDOFF_TILE_RESULTS)/6_final.odb SCANDEF=$(HANDOFF_WORK)/mle_tile.scandef $(HANDOFF_SCAN) \
 	    $(HANDOFF_OPENROAD) scripts/scan_chains.tcl)
@@ -176,21 +181,22 @@ $(HANDOFF)/mle_tile/mle_tile.scandef: $(HANDOFF_WORK)/mle_tile.sources scripts/s
 	cp $(HANDOFF_WORK)/mle_tile.scandef $@
 
 $(HANDOFF)/mle_top/mle_top.scandef: $(HANDOFF_WORK)/mle_top.sources $(HANDOFF)/mle_tile/mle_tile.scandef \
-	    scripts/scan_chains.tcl
+	    $(STAMP_DIR)/scan_chains.sha
 	$(call handoff_run,$(HANDOFF_LOGS)/scan_chains_top.log,\
 	    DATABASE=$(HANDOFF_TOP_RESULTS)/6_final.odb BLOCK_SCANDEF=$(HANDOFF)/mle_tile/mle_tile.scandef \
 	    SCANDEF=$(HANDOFF_WORK)/mle_top.scandef $(HANDOFF_SCAN) $(HANDOFF_OPENROAD) scripts/scan_chains.tcl)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/mle_top.scandef $@
 
+STAMP_FILES_scan_table := $(HANDOFF_DIR)/scan_table.py
 $(HANDOFF)/mle_tile/mle_tile_chains.txt: $(HANDOFF)/mle_tile/mle_tile.scandef $(HANDOFF)/mle_tile/mle_tile.v \
-	    $(HANDOFF_DIR)/scan_table.py
+	    $(STAMP_DIR)/scan_table.sha
 	$(call handoff_run,$(HANDOFF_LOGS)/chains_tile.log,\
 	    python3 -B $(HANDOFF_DIR)/scan_table.py --design mle_tile --netlist $(HANDOFF)/mle_tile/mle_tile.v \
 	    --scandef $(HANDOFF)/mle_tile/mle_tile.scandef --out $@)
 
 $(HANDOFF)/mle_top/mle_top_chains.txt: $(HANDOFF)/mle_top/mle_top.scandef $(HANDOFF)/mle_tile/mle_tile.scandef \
-	    $(HANDOFF)/mle_top/mle_top.v $(HANDOFF)/mle_tile/mle_tile.v $(HANDOFF_DIR)/scan_table.py
+	    $(HANDOFF)/mle_top/mle_top.v $(HANDOFF)/mle_tile/mle_tile.v $(STAMP_DIR)/scan_table.sha
 	$(call handoff_run,$(HANDOFF_LOGS)/chains_top.log,\
 	    python3 -B $(HANDOFF_DIR)/scan_table.py --design mle_top \
 	    --netlist $(HANDOFF)/mle_top/mle_top.v $(HANDOFF)/mle_tile/mle_tile.v \

@@ -1,3 +1,5 @@
+include flow/stamp.mk
+
 TILE_BUILD := build/tile
 TILE_RESULTS := $(TILE_BUILD)/results
 TILE_REPORTS := $(TILE_BUILD)/reports
@@ -93,12 +95,14 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb $(TILE_STAMPS)/finish.s
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 	$(TILE_ORFS_ROUTE) do-gds
 
-$(TILE_REPORTS)/place_timing.rpt: $(TILE_RESULTS)/3_place.odb flow/tile/report_timing.tcl
+STAMP_FILES_tile_report_timing := flow/tile/report_timing.tcl
+$(TILE_REPORTS)/place_timing.rpt: $(TILE_RESULTS)/3_place.odb $(STAMP_DIR)/tile_report_timing.sha
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/report_timing.tcl RUN_LOG_NAME_STEM=place_timing
 	cp $(TILE_BUILD)/logs/place_timing.log $@
 
 # The GUI stays open on a script error, hence the time limit.
-$(TILE_BUILD)/mle_tile_placed.png: $(TILE_RESULTS)/3_place.odb flow/tile/image.tcl
+STAMP_FILES_tile_image := flow/tile/image.tcl
+$(TILE_BUILD)/mle_tile_placed.png: $(TILE_RESULTS)/3_place.odb $(STAMP_DIR)/tile_image.sha
 	DATABASE=$< IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	    timeout 300 openroad -no_init -gui flow/tile/image.tcl > $(TILE_BUILD)/logs/image.log 2>&1
 	test -s $@
@@ -107,11 +111,12 @@ $(TILE_BUILD)/mle_tile_placed.png: $(TILE_RESULTS)/3_place.odb flow/tile/image.t
 TILE_IMAGE = QT_QPA_PLATFORM=offscreen timeout 600 $(TILE_ORFS_ROUTE) run OR_ARGS=-gui \
 	RUN_SCRIPT=$(CURDIR)/flow/tile/route_images.tcl
 
-$(TILE_BUILD)/mle_tile_routed.png: $(TILE_RESULTS)/6_final.odb flow/tile/route_images.tcl
+STAMP_FILES_route_images := flow/tile/route_images.tcl
+$(TILE_BUILD)/mle_tile_routed.png: $(TILE_RESULTS)/6_final.odb $(STAMP_DIR)/route_images.sha
 	DATABASE=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ $(TILE_IMAGE) RUN_LOG_NAME_STEM=routed_image
 	test -s $@
 
-$(TILE_BUILD)/mle_tile_congestion.png: $(TILE_RESULTS)/5_1_grt.odb flow/tile/route_images.tcl
+$(TILE_BUILD)/mle_tile_congestion.png: $(TILE_RESULTS)/5_1_grt.odb $(STAMP_DIR)/route_images.sha
 	DATABASE=$(CURDIR)/$< CONGESTION=$(CURDIR)/$@ $(TILE_IMAGE) RUN_LOG_NAME_STEM=congestion_image
 	test -s $@
 
@@ -127,7 +132,9 @@ TILE_CLOCK_SLEW_slow := 20
 TILE_CLOCK_SLEW_typ := 16
 TILE_CLOCK_SLEW_fast := 14
 
-$(TILE_VIEWS)/mle_tile_%.lib: $(TILE_RESULTS)/6_final.odb flow/tile/views.tcl flow/tile/tile.mk $(wildcard constraints/tile/*.sdc)
+STAMP_FILES_tile_views := flow/tile/views.tcl $(wildcard constraints/tile/*.sdc)
+STAMP_TEXT_tile_views = $(foreach view,slow typ fast,$(view) $(TILE_CORNER_$(view)) $(TILE_CLOCK_SLEW_$(view)))
+$(TILE_VIEWS)/mle_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(STAMP_DIR)/tile_views.sha
 	@mkdir -p $(TILE_VIEWS)
 	$(TILE_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/tile/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	    CORNERS= CORNER=$(TILE_CORNER_$*) VIEW=$* VIEWS_DIR=$(CURDIR)/$(TILE_VIEWS) \

@@ -1,3 +1,5 @@
+include flow/stamp.mk
+
 GRID_IR_BUILD := build/h4
 GRID_IR_DATABASE ?= build/top/results/2_floorplan.odb
 
@@ -54,7 +56,8 @@ GRID_IR_EDITS_tile_open = '/-cells mle_tile/,/-grid tile -layers/d'
 GRID_IR_EDITS_narrow = \
 	's/^\(add_pdn_stripe -grid core -layer M8\) -width \$$mesh_width -spacing \$$mesh_spacing/\1 -width 0.4 -spacing [expr {$$mesh_spacing + $$mesh_width - 0.4}]/'
 
-$(GRID_IR_CASES)/%.tcl: flow/top/pdn.tcl
+STAMP_FILES_top_pdn := flow/top/pdn.tcl
+$(GRID_IR_CASES)/%.tcl: $(STAMP_DIR)/top_pdn.sha
 	$(call grid_ir_edit,$@,$(GRID_IR_EDITS_$*))
 
 # $(1) case name, $(2) expected message, $(3) settings

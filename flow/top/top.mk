@@ -1,3 +1,5 @@
+include flow/stamp.mk
+
 TOP_BUILD := build/top
 TOP_RESULTS := $(TOP_BUILD)/results
 TOP_REPORTS := $(TOP_BUILD)/reports
@@ -80,7 +82,8 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/pl
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(TOP_REPORTS)/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/top/report_timing.tcl
+STAMP_FILES_top_report_timing := flow/top/report_timing.tcl
+$(TOP_REPORTS)/place_timing.rpt: $(TOP_RESULTS)/3_place.odb $(STAMP_DIR)/top_report_timing.sha
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_timing.tcl RUN_LOG_NAME_STEM=place_timing
 	cp $(TOP_BUILD)/logs/place_timing.log $@
 
@@ -136,11 +139,13 @@ top-timing: $(TOP_REPORTS)/place_timing.rpt
 
 # VIEWS AND PICTURE
 # The SRAMs' power views for sign-off, without the kit's internal power
-$(TOP_BUILD)/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/top/sram_power_view.tcl
+STAMP_FILES_sram_power_view := flow/top/sram_power_view.tcl
+$(TOP_BUILD)/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib $(STAMP_DIR)/sram_power_view.sha
 	@mkdir -p $(@D)
 	tclsh flow/top/sram_power_view.tcl $< $@
 
-$(TOP_BUILD)/mle_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/top/picture.tcl
+STAMP_FILES_top_picture := flow/top/picture.tcl
+$(TOP_BUILD)/mle_top_placed.png: $(TOP_RESULTS)/3_place.odb $(STAMP_DIR)/top_picture.sha
 	PICTURE_DB=$< PICTURE_FILE=$(CURDIR)/$@ PICTURE_RESOLUTION=0.4 PICTURE_SUPPLY=0 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 	test -s $@
@@ -149,11 +154,12 @@ $(TOP_BUILD)/mle_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/top/picture.tcl
 TOP_IMAGE = QT_QPA_PLATFORM=offscreen timeout 900 $(TOP_ORFS_ROUTE) run OR_ARGS=-gui \
 	RUN_SCRIPT=$(CURDIR)/flow/tile/route_images.tcl IMAGE_WIDTH=1200
 
-$(TOP_BUILD)/mle_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/tile/route_images.tcl
+STAMP_FILES_route_images := flow/tile/route_images.tcl
+$(TOP_BUILD)/mle_top_routed.png: $(TOP_RESULTS)/6_final.odb $(STAMP_DIR)/route_images.sha
 	DATABASE=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ $(TOP_IMAGE) RUN_LOG_NAME_STEM=routed_image
 	test -s $@
 
-$(TOP_BUILD)/mle_top_congestion.png: $(TOP_RESULTS)/5_1_grt.odb flow/tile/route_images.tcl
+$(TOP_BUILD)/mle_top_congestion.png: $(TOP_RESULTS)/5_1_grt.odb $(STAMP_DIR)/route_images.sha
 	DATABASE=$(CURDIR)/$< CONGESTION=$(CURDIR)/$@ $(TOP_IMAGE) RUN_LOG_NAME_STEM=congestion_image
 	test -s $@
 
