@@ -53,6 +53,105 @@ proc eco_net_signatures {} {
     return $signatures
 }
 
+# Every instance's location
+proc eco_locations {} {
+    set locations [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set locations [$inst getName] [$inst getLocation]
+    }
+    return $locations
+}
+
+# The signal nets of every cell within 2 um and one row of a cell that is
+# new or has moved since $locations. The router computes pin access only
+# for pins of nets it routes; a cell beside a new one whose net kept its
+# wires stopped the router with DRT-1231 (a pin without access point) ten
+# minutes in, on u_result.fifo_data[1840] in top_route_5's first ECO.
+proc eco_neighbour_nets {locations} {
+    set block [ord::get_db_block]
+    set margin_x [$block micronsToDbu 2]
+    set margin_y [$block micronsToDbu 0.27]
+    set bin [$block micronsToDbu 10]
+    set boxes [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+            continue
+        }
+        incr changed
+        set box [$inst getBBox]
+        set box [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+            [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+        for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+            for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+                dict lappend boxes "$bx $by" $box
+            }
+        }
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+        if {![dict exists $boxes $key]} {
+            continue
+        }
+        foreach near [dict get $boxes $key] {
+            if {[$box xMax] < [lindex $near 0] || [$box xMin] > [lindex $near 2]
+                || [$box yMax] < [lindex $near 1] || [$box yMin] > [lindex $near 3]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                    lappend nets [$net getName]
+                }
+            }
+            break
+        }
+    }
+    set nets [lsort -unique $nets]
+    puts "eco_apply: $changed new or moved cells, [llength $nets] nets of the cells beside them"
+    return $nets
+}
+
+# Detailed routing of the touched nets. Should the router still stop on a
+# pin without access point, that pin's net loses its wires too and the
+# router runs again, at most three times.
+proc eco_detailed_route {} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {$attempt >= 3 || ![llength $pins]} {
+            error "eco_apply: detailed routing stopped: $message"
+        }
+        foreach {all pin} $pins {
+            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm_name]} {
+                error "eco_apply: unparsed pin $pin"
+            }
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                error "eco_apply: no instance $inst_name"
+            }
+            set net [[$inst findITerm $mterm_name] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco_apply: attempt $attempt stopped on $pin, its net [$net getName] is routed again"
+        }
+    }
+}
+
 set file [open $::env(RESULTS_DIR)/5_2_eco_inserts.txt]
 set inserts {}
 foreach line [split [read $file] \n] {
@@ -88,6 +187,7 @@ if {([llength $inserts] || [llength $slews]) && !$::env(ECO_INSERTS)} {
     }
 } elseif {[llength $inserts] || [llength $slews]} {
     set before [eco_net_signatures]
+    set locations [eco_locations]
     global_route -start_incremental
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     set count 0
@@ -141,12 +241,23 @@ if {([llength $inserts] || [llength $slews]) && !$::env(ECO_INSERTS)} {
         }
         incr touched
     }
-    puts "eco_apply: $touched nets to route again"
+    set near [eco_neighbour_nets $locations]
+    foreach name $near {
+        if {[dict exists $after $name] && [dict exists $before $name] && [dict get $before $name] ne [dict get $after $name]} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+    puts "eco_apply: $touched nets to route again, with the nets of the cells beside new or moved ones"
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+    eco_detailed_route
     if {[check_antennas]} {
         repair_antennas
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+        eco_detailed_route
     }
 }
 
