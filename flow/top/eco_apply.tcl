@@ -118,38 +118,66 @@ proc eco_neighbour_nets {locations} {
     return $nets
 }
 
-# Detailed routing of the touched nets. Should the router still stop on a
-# pin without access point, that pin's net loses its wires too and the
-# router runs again, at most three times.
+# Detailed routing of the touched nets. The router can still stop on a pin
+# without access point of a net it was not given (DRT-1231). Its pins are
+# then added to 5_2_eco_access.txt and the session stops; the stage runs
+# this script again in a new session, which reroutes those nets too. A second
+# detailed_route in the same session, tried on top_route_5, left 1,027
+# violations on nets the ECO never touched. The router's violations are
+# counted from its report, and any left stops the stage.
 proc eco_detailed_route {} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
+    set report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {$attempt >= 3 || ![llength $pins]} {
-            error "eco_apply: detailed routing stopped: $message"
+        if {[llength $pins]} {
+            set file [open $::env(RESULTS_DIR)/5_2_eco_access.txt a]
+            foreach {all pin} $pins {
+                puts $file $pin
+                puts "eco_apply: the router stopped on $pin, whose net the next attempt routes again"
+            }
+            close $file
         }
-        foreach {all pin} $pins {
-            if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm_name]} {
-                error "eco_apply: unparsed pin $pin"
-            }
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} {
-                error "eco_apply: no instance $inst_name"
-            }
-            set net [[$inst findITerm $mterm_name] getNet]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            puts "eco_apply: attempt $attempt stopped on $pin, its net [$net getName] is routed again"
-        }
+        error "eco_apply: detailed routing stopped: $message"
     }
+    set violations 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set violations [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    if {$violations} {
+        error "eco_apply: $violations routing violations left, see $report"
+    }
+}
+
+# Nets whose pins stopped an earlier attempt of this stage
+proc eco_access_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set path $::env(RESULTS_DIR)/5_2_eco_access.txt
+    if {![file exists $path]} {
+        return $nets
+    }
+    set file [open $path]
+    foreach pin [split [read $file] \n] {
+        if {$pin eq ""} {
+            continue
+        }
+        if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm_name]} {
+            error "eco_apply: unparsed pin '$pin' in $path"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $mterm_name] eq "NULL"} {
+            error "eco_apply: no pin $pin"
+        }
+        lappend nets [[[$inst findITerm $mterm_name] getNet] getName]
+    }
+    close $file
+    return [lsort -unique $nets]
 }
 
 set file [open $::env(RESULTS_DIR)/5_2_eco_inserts.txt]
@@ -241,7 +269,7 @@ if {([llength $inserts] || [llength $slews]) && !$::env(ECO_INSERTS)} {
         }
         incr touched
     }
-    set near [eco_neighbour_nets $locations]
+    set near [concat [eco_neighbour_nets $locations] [eco_access_nets]]
     foreach name $near {
         if {[dict exists $after $name] && [dict exists $before $name] && [dict get $before $name] ne [dict get $after $name]} {
             continue

@@ -108,9 +108,16 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_STAMPS)/eco.sha: top-force
 	$(call top_stamp,$@,ECO,$(TOP_ECO_INPUTS))
 
+# eco_apply.tcl runs up to three times: an attempt that the router stops on
+# a pin without access point lists that pin for the next, see the script.
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/eco.sha
+	rm -f $(TOP_RESULTS)/5_2_eco_access.txt
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply
+	for attempt in 1 2 3; do \
+	    listed=$$(cat $(TOP_RESULTS)/5_2_eco_access.txt 2>/dev/null | wc -l); \
+	    $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_apply.tcl RUN_LOG_NAME_STEM=5_3_eco_apply_$$attempt && exit 0; \
+	    test $$(cat $(TOP_RESULTS)/5_2_eco_access.txt 2>/dev/null | wc -l) -gt $$listed || exit 1; \
+	done; exit 1
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ORFS_ROUTE) do-5_route do-5_route.sdc
