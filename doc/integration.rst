@@ -9,14 +9,17 @@ note gives what the chip needs to place, clock, reset, test and power it.
 The ports, registers and their behaviour are in the Interface specification,
 and the structure behind the figures is in the Design plan.
 
-Every figure below names the run it comes from. The top figures are those
-of the last routed layout, top_route_4, and will change with the next one
-(the Design plan, Top clock distribution, moves ``clk`` to the south edge and
-rebuilds the clock tree). The tile figures are those of tile_route_3, which
-is signed off. The hand-off run handoff_1 read both databases and measured
-what the sign-off runs do not record.
+Every figure below names the run it comes from. Most top figures are
+those of top_route_4, which the hand-off run handoff_1 read; the present
+layout is top_route_5 (the Design plan, Top clock distribution: ``clk`` on
+the south edge and a designed trunk), on which ``make handoff`` has not been
+run yet, so those figures will change. The tile figures are those of
+tile_route_3, which is signed off. handoff_1 read both databases and
+measured what the sign-off runs do not record.
 
-The block is not signed off. The misses that stand are listed at the end.
+top_route_5 has SIGNOFF PASS at the top, but the project's flat timing and
+clock measure still fail on it, so the block is not closed. The misses that
+stand are listed at the end.
 
 Views
 -----
@@ -399,8 +402,20 @@ block and reaches it only at its pins. The signal pins (top_route_4, and
 Misses that stand
 -----------------
 
-The sign-off run of top_route_4 failed on slack and clocks, with electrical
-open:
+On top_route_5, the present layout, the sign-off command passes at the top,
+and two of the project's checks fail:
+
+* flat timing, setup -91.0 ps at SS in func and mbist on 11 tile input
+  registers of ``u_tile4`` and ``u_tile0``: a turn register's ``INVx1``
+  drives a long wire into the tile's input hold cell, whose delay with
+  that slow edge the tile's timing model does not carry. A chip that times
+  the block through the hand-off Liberty would not see it either;
+* the clock measure, 8 clock pins over the 60 ps clock-path slew limit at
+  SS (worst 77.8 ps) and 2 at FF.
+
+The misses below are those of top_route_4, which the present figures of
+this note come from. The sign-off run of top_route_4 failed on slack and
+clocks, with electrical open:
 
 * setup -167.7 ps at SS (also -66.1 ps at TT and -10.0 ps at FF) on the scan
   link from ``u_tile2/scan_out[6]`` to

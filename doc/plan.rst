@@ -617,26 +617,43 @@ mode at each corner, and ``make signoff`` fails on any pin over 60 ps.
      - top_route_4
      - Planned
      - top_route_5, global routing
+     - top_route_5, routed
    * - tile clock pins
      - 496 to 542 ps, up to 198.5 ps of slew
      - about 320 ps, under 20 ps of slew
      - 312.5 to 325.6 ps, 12.8 ps of slew
+     - 293.1 to 321.3 ps, 12.6 ps of slew
    * - top registers (mean)
      - about 800 ps
      - about 550 ps
      - 581.9 ps
+     - 525.2 ps
    * - SRAM clock pins
      - 821 to 838 ps
      - within a leaf buffer of the registers
      - 570.6 to 598.5 ps
+     - 539.7 to 573.2 ps
    * - worst clock-path slew
      - 198.5 ps
      - under 60 ps routed, 40 ps by estimate
      - 64.4 ps at a dummy load of the tree builder, by estimate
+     - 77.8 ps at the dummy load ``clkload22``, 64.2 ps at a register;
+       8 pins over 60 ps
    * - port register skew
      - 58.8 ps
      - under 36 ps
      - 16.3 ps from the mean at the clock stage, by estimate
+     - PORT_SKEW_ROUTED
+
+The routed column comes from the project's clock measure on top_route_5's
+final layout (commit a74befc) and, for the register mean and the port
+register skew, from its sign-off run. The plan's slew target is missed at
+8 pins at SS: the dummy load ``clkload22`` behind a split buffer, four
+``u_result.fifo_data`` registers on one leaf, the inputs of two trunk
+column buffers and one split buffer, all on routed wires longer than the
+placement estimate assumed. Sign-off's own clock checks pass on that
+layout; swapping the drivers to SLVT, tried on the routed database, gains
+only about 2.5 ps, since the wire dominates.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

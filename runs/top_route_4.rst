@@ -50,10 +50,10 @@ routing: 15,228 violations after the first pass, then 2,610, 1,986, 136,
 own constraints it took hold from -33.9 to -19.4 ps and the setup TNS from
 -249.3 to -213.5 ps, and left setup at -167.7 ps.
 
-.. image:: mle_top_routed.png
+.. image:: mle_top_route_4_routed.png
    :alt: routed top of top_route_4
 
-.. image:: mle_top_congestion.png
+.. image:: mle_top_route_4_congestion.png
    :alt: congestion of the global route of top_route_4
 
 An insertion ECO was tried on a copy of the routed database, outside the
