@@ -643,7 +643,7 @@ mode at each corner, and ``make signoff`` fails on any pin over 60 ps.
      - 58.8 ps
      - under 36 ps
      - 16.3 ps from the mean at the clock stage, by estimate
-     - PORT_SKEW_ROUTED
+     - 40.4 ps against 44.4 ps (sign-off)
 
 The routed column comes from the project's clock measure on top_route_5's
 final layout (commit a74befc) and, for the register mean and the port

@@ -133,15 +133,15 @@ Overflow and DRC count only once a run has routed.
      - 4,932 (own cells)
      - 22,799 synthesized
    * - top_route_5
-     - 90e782a
-     - detailed routing (timing at global routing)
-     - +3.4
+     - a74befc
+     - routed, ECO, sign-off run (synthesis to detailed routing at 90e782a)
+     - +4.4 (sign-off; -91.0 flat)
      - 0.0
-     - +7.2 (flow, FF)
+     - +2.8 (sign-off, FF)
      - 0
      - 0
-     - not read
-     - not read
+     - 4,860
+     - 29,680
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine

@@ -12,21 +12,21 @@ mle_tile,synth_cells,33113
 mle_tile,timed_endpoints,40863
 mle_tile,wire_length_um,213733
 mle_top,bench_headers_per_kcycle,375
-mle_top,bench_mbist_cycles,3299
+mle_top,bench_mbist_cycles,2736
 mle_top,bench_mbist_cycles_ahb,2598
-mle_top,bench_mbist_cycles_tap,3299
+mle_top,bench_mbist_cycles_tap,2736
 mle_top,bench_sustained_from_ns,16867.1
 mle_top,bench_sustained_to_ns,17776.4
-mle_top,cell_area_um2,4931.52
+mle_top,cell_area_um2,4859.69
 mle_top,core_area_um2,104523
 mle_top,die_area_um2,106335
-mle_top,excepted_endpoints,3992
-mle_top,exceptions,27
-mle_top,hold_slack_ns,-0.019369
-mle_top,max_delays_ns,28.388
+mle_top,excepted_endpoints,4010
+mle_top,exceptions,29
+mle_top,hold_slack_ns,0.002848
+mle_top,max_delays_ns,42.12
 mle_top,period_ns,0.888
-mle_top,power_mw,263.259
-mle_top,setup_slack_ns,-0.167727
+mle_top,power_mw,262.947
+mle_top,setup_slack_ns,0.004363
 mle_top,synth_cells,22799
 mle_top,timed_endpoints,84899
-mle_top,wire_length_um,540083
+mle_top,wire_length_um,540957

@@ -3,8 +3,9 @@ top_route_5: the top with a designed clock distribution
 
 Commit 90e782a, ``make top-gds`` from synthesis on tile views rewritten
 for the delivered clock slew and without output loads: synthesis and
-placement on 4 threads, the clock tree, global routing, detailed routing,
-the ECO, fill and GDS on 8. The clock stage and global routing were run
+placement on 4 threads, the clock tree, global routing and detailed
+routing on 8. The ECO stage, fill and GDS ran on 8 threads at commit
+a74befc, whose earlier stages have the same inputs as 90e782a's. The clock stage and global routing were run
 several times on this placement while the scripts were written; the
 figures here come from the last pass, whose scripts are those of the
 commit above.
@@ -98,17 +99,111 @@ Detailed routing
 The router reported 15,265 violations after its first pass, then 2,573,
 1,837, 55, 14, 6 and 0, in 2 hours 8 minutes on 8 threads (the seventh
 pass alone took about 30 minutes over its last 6 violations), and wrote
-``5_2_route.odb`` with no violation and no antenna fault. The session ended
-while the ECO stage was extracting parasitics, so the ECO, fill, GDS,
-sign-off and the project's checks were not run on this layout. The routed
-database stands in the build folder for the next session.
+``5_2_route.odb`` with no violation and no antenna fault.
+
+ECO on the routed database
+--------------------------
+
+First pass, flavour swaps only (commit 30394b6). On parasitics extracted
+from the routed wires, by the flow's constraints, setup was +1.9 ps and
+hold -3.9 ps; three swaps to slower flavours took hold to +1.6 ps and no
+delay cell was needed. Sign-off's timing checks on that layout
+(``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``,
+so no sign-off) passed slack in every mode and corner (setup +3.6 ps at SS,
+hold +1.6 ps at FF), clocks (port register skew 41.4 ps against 44.4 ps,
+worst clock slew 59.4 ps against 60 ps, ``clk`` at 525.2 ps mean register
+arrival at SS), sdc, constrained, exceptions and corners; electrical failed
+on nine data pins over Liberty's 320 ps slew at SS (worst ``_22006_/C``
+377.7 ps and ``hld_hdr[474]$_DFF_P_/D`` 360.4 ps), two at TT and one at
+FF. Global routing had estimated all of them under the limit: they are
+nets of 85 to 132 um, four driven by a BUFx2 or BUFx5 whose far end is
+slow from the wire alone, and six from an ``INVx1`` in the turn registers
+to ``u_tile4``'s stream inputs.
+
+Second pass (commit b648070): the ECO buffers every net with a pin over
+304 ps at SS (95% of the limit) half-way between driver and loads, moved
+out of any tile or SRAM it would fall in; 17 nets qualified. The router,
+given the 36 touched nets, stopped ten minutes in with DRT-1231 (no access
+point) on ``u_result.fifo_data[1840]``'s D pin, a net the ECO had not
+touched. Rerunning the router in the same session ended with 1,027
+violations after 64 passes, on nets far from the ECO (clock and supply
+shapes at the west edge), and that database was discarded.
+
+Third pass (commits bc5c737 and a74befc): the nets of every cell within 2 um
+and one row of a new or moved cell are routed again too (131 nets), and an
+attempt that the router stops on a pin without access point lists the pin
+and ends; the stage then starts a new session that reroutes that pin's net
+as well. The first attempt stopped again on ``u_result.fifo_data[1840]``;
+the second routed clean: 1,740 violations after the first pass, then 611,
+598, 27, 5, 5 and 0, in 1 hour 17 minutes on 8 threads. The flow's final
+report then read setup +3.2 ps and hold +2.8 ps by its constraints, and no
+pin over its slew limit.
+
+Sign-off run
+------------
+
+``signoff run signoff/mle_top.toml --record`` on the final layout (commit
+a74befc) with ``signoff/pending`` empty, 10 cores, about 31 minutes: SIGNOFF
+PASS, 29 checks passed, none open. Setup +4.4 ps at SS and hold +2.8 ps at
+FF, by the tiles' timing models; port register skew 40.4 ps against
+44.4 ps, mean register arrival 525.9 ps at SS; sign-off's clock slew figure
+59.3 ps; DRC 0 and LVS clean; power 262.9 mW at the workload; IR drop
+1.66%; mutants 28 of 30 and 18 of 20 in control logic. The port register
+skew leaves 4.0 ps, short of the 8 ps that the plan asks to keep.
+The figures are in ``runs/signoff.csv``.
+
+Project's own checks
+--------------------
+
+``make -k`` of the checks that ``make signoff`` runs, on the final
+netlists and databases of both levels:
+
+* scan chain trace: pass at both levels; top 16 chains of 3,712 to 3,721
+  bits (0.24%), 8 lockup latches, scan wire 1.74% of routed wire;
+* utilization: pass (west 28.6%, east 31.6%, spine 11.1% of free area);
+* clock measure: the tile passes (worst 45.5 ps); the top fails at SS on
+  8 pins over 60 ps in func, mbist, shift and capture (``clkload22/A``
+  77.8 ps, ``u_result.fifo_data[788, 789, 794, 799]`` 61.1 to 64.2 ps,
+  ``clk_trunk_column2_1/A`` 61.8 ps, ``clk_trunk_column3_1/A`` 66.1 ps,
+  ``clkbuf_split_0_99689/A`` 70.9 ps) and at FF on 2 (``clkload22/A``
+  71.8 ps, ``clkbuf_split_0_99689/A`` 61.9 ps). Insertion at SS: tile clock
+  pins 293.1 to 321.3 ps, list SRAMs 539.7 to 567.9 ps, buffer SRAM
+  573.2 ps; at FF 184.8 to 208.3, 334.7 to 353.7 and 359.0 ps. The same
+  session with sign-off's SS parasitics gives the same slews, so the two
+  differ in what they check, not in the wires. A probe that swapped the
+  four drivers of these pins to SLVT on the routed database gained 2.3 to
+  2.8 ps at each;
+* flat timing: the tile passes in every mode and corner; the top fails in
+  func and mbist at SS with setup -91.0 ps (TNS -211.1 ps, 11 endpoints),
+  and passes at FF (setup +132.1 ps, hold +2.0 ps in func). The worst path
+  runs from ``turn_ent1[218]`` through its ``INVx1`` (211.8 ps of slew on
+  the wire to ``u_tile4``) into the tile's input hold cell ``hold3560``
+  (176.0 ps) and on to ``g_slot[0].u_slot.below_min1_inv``. The other ten
+  are tile input registers of ``u_tile4`` and ``u_tile0`` (-3.4 to -25.0
+  ps). Sign-off times the tiles through their models and passes these
+  paths: the model's input arcs do not carry the delay of a hold cell
+  driven by a slow edge;
+* flat timing in shift at SS passes (setup +130.0 ps, hold +12.4 ps);
+  capture at SS fails as func does (-91.0 ps on the same 11 endpoints);
+  shift and capture at FF pass (hold +2.0 ps, no untimed endpoint);
+* scan links (``make scan-links``), worst setup out of a tile chain at SS:
+  func and mbist +92.0 ps (``u_tile2/scan_out[15]`` to
+  ``u_tile1/scan_in[15]``), shift +122.1 ps and capture +28.4 ps
+  (``u_tile0/scan_out[15]`` to ``scan_out[7]``); top_route_4 had -163.2 ps;
+* the bad-input cases of the measure scripts (15) and of the grid IR run
+  (4) fail as they must; the four-state check on RTL passes and its two
+  self-test cases fail as they must;
+* the grid-only IR run at the top floorplan fails: VSS 19.3 mV (2.76%)
+  against 2.0% at the west SRAM stacks, VDD 13.8 mV (1.97%), on the
+  estimated loads of its record (runs/top_grid_ir.rst), which lists the
+  stacks as open;
+* scan shift simulation: every tile chain passes on the tile's final
+  netlist; the top's simulation, MBIST through the TAP and the register
+  port, and the four-state run on the final netlists had not finished when
+  this record was written.
 
 Not run or not read
 -------------------
 
-* the ECO stage, fill and GDS;
-* the sign-off run and the project's own checks on this layout, so no
-  routed or signed-off figure of the new clock distribution exists yet;
-* the worst scan link per mode (``make scan-links``); on top_route_4's
-  layout the same script reports -163.2 ps at SS in func, mbist and
-  capture from ``u_tile2/scan_out[6]``, and +93.3 ps in shift.
+* ``make handoff`` on this layout: the hand-off views and the chip
+  integration note still come from top_route_4 (handoff_1).
