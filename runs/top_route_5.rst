@@ -181,8 +181,10 @@ netlists and databases of both levels:
   (176.0 ps) and on to ``g_slot[0].u_slot.below_min1_inv``. The other ten
   are tile input registers of ``u_tile4`` and ``u_tile0`` (-3.4 to -25.0
   ps). Sign-off times the tiles through their models and passes these
-  paths: the model's input arcs do not carry the delay of a hold cell
-  driven by a slow edge;
+  paths: the tile view's setup and hold constraints on its inputs are
+  scalars (``sin_ent1[218]``: setup 341.5 ps rising, 358.0 ps falling at
+  SS), written with no input slew set, so they do not grow with the slow
+  edge that the top delivers;
 * flat timing in shift at SS passes (setup +130.0 ps, hold +12.4 ps);
   capture at SS fails as func does (-91.0 ps on the same 11 endpoints);
   shift and capture at FF pass (hold +2.0 ps, no untimed endpoint);
