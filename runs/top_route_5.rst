@@ -199,10 +199,15 @@ netlists and databases of both levels:
   against 2.0% at the west SRAM stacks, VDD 13.8 mV (1.97%), on the
   estimated loads of its record (runs/top_grid_ir.rst), which lists the
   stacks as open;
-* scan shift simulation: every tile chain passes on the tile's final
-  netlist; the top's simulation, MBIST through the TAP and the register
-  port, and the four-state run on the final netlists had not finished when
-  this record was written.
+* scan shift simulation on the final netlists: pass at both levels, the
+  top's 16 chains of 3,712 to 3,721 bits (59,507 scan flops with the
+  tiles') in 22,512 shift cycles; its four bad-input cases fail as they
+  must;
+* MBIST on the final netlist with clean macros: pass, done after 2,579
+  ``clk`` cycles from the register port and 3,288 through the TAP; the
+  runs with a faulty list SRAM and a faulty buffer SRAM, and the
+  four-state run on the final netlists, had not finished when this record
+  was written.
 
 Not run or not read
 -------------------
