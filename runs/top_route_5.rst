@@ -212,5 +212,10 @@ netlists and databases of both levels:
 Not run or not read
 -------------------
 
-* ``make handoff`` on this layout: the hand-off views and the chip
-  integration note still come from top_route_4 (handoff_1).
+* the figures of ``make handoff`` on this layout, beyond its verdict: it
+  built every view, the constraints of every mode read back with sign-off's
+  slack at each corner (capture at SS: setup +4.36 ps, hold +13.83 ps), and
+  the read-back of the top's timing models failed its order check (worst
+  setup slack through the model 4,863.6 ps at SS, 4,936.3 at TT and
+  4,925.1 at FF, where it must grow from corner to corner). The chip
+  integration note still comes from top_route_4 (handoff_1).
