@@ -405,7 +405,7 @@ Misses that stand
 On top_route_5, the present layout, the sign-off command passes at the top,
 and two of the project's checks fail:
 
-* flat timing, setup -91.0 ps at SS in func and mbist on 11 tile input
+* flat timing, setup -91.0 ps at SS in func, mbist and capture on 11 tile input
   registers of ``u_tile4`` and ``u_tile0``: a turn register's ``INVx1``
   drives a long wire into the tile's input hold cell, whose delay with
   that slow edge the tile's timing model does not carry. A chip that times
