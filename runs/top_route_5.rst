@@ -204,10 +204,10 @@ netlists and databases of both levels:
   tiles') in 22,512 shift cycles; its four bad-input cases fail as they
   must;
 * MBIST on the final netlist with clean macros: pass, done after 2,579
-  ``clk`` cycles from the register port and 3,288 through the TAP; the
-  runs with a faulty list SRAM and a faulty buffer SRAM, and the
-  four-state run on the final netlists, had not finished when this record
-  was written.
+  ``clk`` cycles from the register port and 3,288 through the TAP; with a
+  faulty list SRAM: pass, the failing macros read as expected (020); the
+  run with a faulty buffer SRAM and the four-state run on the final
+  netlists had not finished when this record was written.
 
 Not run or not read
 -------------------
