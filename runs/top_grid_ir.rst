@@ -157,6 +157,56 @@ Bad inputs
 
 All four fail as they must.
 
+Floorplan and macro grid trials
+-------------------------------
+
+Three more trials on the adopted grid, on top_route_5's floorplan database
+(commit 57557ad), with the same loads. The eastern column of list SRAMs was
+moved east in a copy of the database, and ``grid_ir.tcl`` built the grid
+again from ``flow/top/pdn.tcl`` (``GRID_TCL``) or from a copy of it with
+M6 and M7 straps added to the SRAMs' macro grid. The first row is the
+committed floorplan through the same path and repeats the requirement run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - VDD (mV)
+     - VSS (mV)
+     - Worst VSS pin
+   * - committed floorplan, grid built again
+     - 13.8 (1.97%)
+     - 19.3 (2.76%)
+     - row at (24.0, 4.3)
+   * - eastern SRAM column 10.8 um east
+     - 12.9 (1.84%)
+     - 18.1 (2.59%)
+     - row at (24.0, 4.9)
+   * - eastern SRAM column 21.6 um east (columns 26 um apart)
+     - 12.3 (1.76%)
+     - 17.4 (2.49%)
+     - row at (24.0, 4.9)
+   * - SRAM macro grid with M6 at 2.7 um and M7 at 5.4 um pitch
+     - 13.4 (1.91%)
+     - 18.4 (2.63%)
+     - row at (11.4, 11.3)
+   * - both of the last two
+     - 12.0 (1.71%)
+     - 17.3 (2.47%)
+     - row at (11.4, 11.3)
+
+To find where the drop arises, layers were made ideal on the committed
+floorplan (``IDEAL_LAYERS``). The worst VSS pin then reads 16.2 mV with M1,
+V1 and M2 ideal, 10.3 mV with M4 to M6 and V4, V5 ideal, 9.8 mV with M7,
+V6 and V7 ideal, and 4.3 mV with M8, V8 and M9 ideal. No single layer
+carries the drop, and neither spreading the SRAMs nor a denser grid over
+them reaches the share: the worst pins stay in the south-west corner of the
+die, where the nearest VSS bumps lie 38 um east and 53 um north. Closing it
+on these loads needs a VSS bump nearer that corner, which the 40 um array of
+alternating bumps does not give (moved to the west edge, 2.47% above), or a
+larger share for the top. None of these trials was taken further than the
+drop run.
+
 Not checked
 -----------
 
