@@ -47,6 +47,7 @@ TOP_ROUTE_INPUTS = flow/top/grt_hold.tcl flow/top/hold_fix.tcl flow/top/clock_ch
 TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_slew.tcl flow/top/eco_apply.tcl
 TOP_CLOCK_ECO_INPUTS = flow/top/clock_eco_select.tcl flow/top/clock_eco.tcl
 TOP_ECO_SWAP_INPUTS = flow/top/eco.tcl flow/top/eco_slew.tcl flow/top/eco_swap.tcl flow/top/eco_swap_apply.tcl
+TOP_ECO_SIZE_INPUTS = flow/top/eco_slew.tcl flow/top/eco_size.tcl flow/top/eco_size_apply.tcl
 TOP_FINISH_INPUTS = flow/top/final_report_pre.tcl flow/top/final_report_post.tcl
 
 # $(1) stamp, $(2) config sections, $(3) files. The stamp is rewritten only
@@ -145,9 +146,24 @@ $(TOP_RESULTS)/5_5_swap.odb: $(TOP_RESULTS)/5_4_clock.odb $(TOP_STAMPS)/eco_swap
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap
 	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_swap_apply
 
+# Stronger cells on the tile input paths that the swaps left short, see
+# eco_size.tcl. eco_size_apply.tcl runs up to three times, as eco_apply.tcl
+# does.
+$(TOP_STAMPS)/eco_size.sha: top-force
+	$(call top_stamp,$@,ECO,$(TOP_ECO_SIZE_INPUTS))
+
+$(TOP_RESULTS)/5_6_size.odb: $(TOP_RESULTS)/5_5_swap.odb $(TOP_STAMPS)/eco_size.sha
+	rm -f $(TOP_RESULTS)/5_6_size_access.txt
+	$(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_size.tcl RUN_LOG_NAME_STEM=5_6_eco_size
+	for attempt in 1 2 3; do \
+	    listed=$$(cat $(TOP_RESULTS)/5_6_size_access.txt 2>/dev/null | wc -l); \
+	    $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_size_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_size_apply_$$attempt && exit 0; \
+	    test $$(cat $(TOP_RESULTS)/5_6_size_access.txt 2>/dev/null | wc -l) -gt $$listed || exit 1; \
+	done; exit 1
+
 # The flow's route stage copies 5_3_fillcell.odb; here the database of the
 # last ECO takes its place.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_swap.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_6_size.odb
 	cp $< $@
 	$(TOP_ORFS_ROUTE) do-5_route.sdc
 
