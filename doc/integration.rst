@@ -10,17 +10,17 @@ The ports, registers and their behaviour are in the Interface specification,
 and the structure behind the figures is in the Design plan.
 
 Every figure below names the run it comes from. The present layout is
-top_route_5_eco3, release 1.0 (the Design plan, Top clock distribution:
-``clk`` on the south edge, a designed trunk, and a clock ECO on the routed
-top), which the release's hand-off run read (record of release_1_0);
+top_route_5_eco4, release 1.1 (the Design plan, Top clock distribution:
+``clk`` on the south edge, a designed trunk, and a clock ECO and a sizing
+ECO on the routed top), which the release's hand-off run read (record of
+top_route_5_eco4);
 figures still marked top_route_4 or handoff_1 come from an earlier layout
 and have not been measured again. The tile figures are those of
 tile_route_3, which is signed off.
 
-top_route_5_eco3 has SIGNOFF PASS at both levels and passes the project's
-clock measure, but the project's flat timing misses setup by 0.4 ps on one
-path and its grid-only IR run fails, so the block is not closed. The misses
-that stand are listed at the end.
+top_route_5_eco4 has SIGNOFF PASS at both levels and passes the project's
+clock measure and flat timing, but the project's grid-only IR run fails,
+so the block is not closed. The miss that stands is listed at the end.
 
 Views
 -----
@@ -82,7 +82,7 @@ them. In OpenSTA the clock gates' falling CLK to GCLK arc must be read
 without its ``when`` condition, as sign-off reads the kit's sequential
 Liberty, because otherwise shift stops the falling edge at every gate. With these registers the hand-off constraints give the worst setup and hold
 slack of the project's constraints to 0.01 ps in every mode and corner
-(handoff_2, and again in the hand-off of release_1_0).
+(handoff_2, and again in the hand-offs of release_1_0 and release 1.1).
 
 Clocks
 ------
@@ -113,7 +113,7 @@ hold uncertainty.
 
 The insertion delay below is the mean clock arrival at the top's own
 registers, the midpoint of early and late arrival with 5% derates, the same
-in every mode (release_1_0's hand-off on top_route_5_eco3 and tile_route_3). Port
+in every mode (release 1.1's hand-off on top_route_5_eco4 and tile_route_3). Port
 budgets count from it.
 
 .. list-table::
@@ -124,24 +124,24 @@ budgets count from it.
      - TT (ps)
      - FF (ps)
    * - ``clk`` at the top's registers
-     - 525.1
-     - 397.7
-     - 325.4
+     - 525.4
+     - 398.0
+     - 325.7
    * - ``hclk``
      - 210.7
      - 154.5
      - 123.2
    * - ``tck``
-     - 117.8
-     - 86.6
-     - 69.1
+     - 117.9
+     - 86.7
+     - 69.2
    * - ``clk`` inside a tile, from its own pin
      - 234.0
      - 175.3
      - 142.2
 
-At SS the tiles' clock pins are reached 293.1 to 306.9 ps after ``clk``, and
-the SRAMs 539.1 to 573.5 ps after it (top_route_5_eco3). The tiles' clock
+At SS the tiles' clock pins are reached 293.0 to 306.3 ps after ``clk``, and
+the SRAMs 539.7 to 573.4 ps after it (top_route_5_eco4). The tiles' clock
 pins had 12.6 ps of slew on top_route_5; the clock ECO left their drivers
 and wires in place.
 
@@ -175,7 +175,7 @@ lengths below (Interface specification, Resets).
 
 ``hdr_ready`` and ``res_valid`` fall as soon as ``rst_n`` falls. After its
 release ``hdr_ready`` rises within 8 ``clk`` cycles. The final netlists took
-7 (release_1_0). Software must leave 100 ``hclk`` cycles between the release of
+7 (release_1_0 and release 1.1). Software must leave 100 ``hclk`` cycles between the release of
 ``hresetn`` and its first write to ``COMMAND``. With ``test_mode`` at 1 the
 synchronizers are bypassed, and the tester then moves the resets only while
 the clocks are stopped.
@@ -262,7 +262,7 @@ the south edge. Chains 0 to 7 run through the north tiles and chains 8 to 15
 through the south tiles, eight tile chains each. Every scan flop is an
 SDFHx1, which passes its QN on, so a bit inverts at every flop, and no link
 adds an inversion. A chain of odd length therefore delivers its bits
-inverted. The figures are those of release_1_0 on top_route_5_eco3, and the
+inverted. The figures are those of release 1.1 on top_route_5_eco4, and the
 chain table in the hand-off gives each chain's tile chains and latches.
 
 .. list-table::
@@ -301,7 +301,7 @@ chain table in the hand-off gives each chain's tile chains and latches.
 Each tile chain ends on the tile's own lockup latch, open while ``clk`` is
 low. The chains hold 59,507 scan flops (the top's 7,435 and 6,509 in each
 tile), and a full load takes 3,721 shift cycles. Shift simulation through
-every chain passes on the final netlists (top_route_5_eco3).
+every chain passes on the final netlists (top_route_5_eco4).
 
 MBIST
 ~~~~~
@@ -326,7 +326,7 @@ From the TAP:
 
 The March C- run itself takes at most 10 x 256 + 16 = 2,576 ``clk`` cycles.
 From the start to done seen at the port, the final netlist took 2,579
-``clk`` cycles from the register port and 3,288 from the TAP (top_route_5_eco3),
+``clk`` cycles from the register port and 3,288 from the TAP (top_route_5_eco4),
 and the RTL testbench 2,598 and 3,299. The planted faults of the netlist
 runs were found in list macro 5 and in the buffer macro.
 
@@ -349,16 +349,16 @@ are their M7 straps, which the mesh reaches from M8.
      - Run
    * - power at the workload, the whole block
      - 262.93 mW
-     - top_route_5_eco3
+     - top_route_5_eco4
    * - power of one tile
      - 27.36 mW
      - tile_route_3
    * - static IR drop at the top, VDD
      - 1.66% (11.6 mV) against 2.0%
-     - top_route_5_eco3
+     - top_route_5_eco4
    * - static IR drop at the top, VSS
      - 1.63% (11.4 mV) against 2.0%
-     - top_route_5_eco3
+     - top_route_5_eco4
    * - static IR drop in the tile
      - 0.22% (1.57 mV) against 0.4%
      - tile_route_3
@@ -368,7 +368,7 @@ the functional periods, in func at TT, with the activity of every pin
 annotated. Each tile counts with its own run's power, each list SRAM with
 3 mW and the buffer SRAM with 2 mW. The drop is static at that power, with
 the supplies held ideal at three points on the M9 strap under each bump
-(top_route_5_eco3).
+(top_route_5_eco4).
 
 Layers and area
 ---------------
@@ -406,19 +406,14 @@ block and reaches it only at its pins. The signal pins (top_route_4, and
 Misses that stand
 -----------------
 
-On top_route_5_eco3, the present layout and release 1.0, the sign-off
-command passes at both levels and so does the project's clock measure (no
-clock pin over 60 ps at SS; the worst is 59.7 ps), and two of the project's
-checks fail:
-
-* flat timing, which times the top with every tile flat: setup -0.4 ps at
-  SS in func, mbist and capture at one register of ``u_tile4``
-  (``g_slot[0].u_slot.fits1_inv``), from the top register
-  ``turn_ent1[176]`` through the tile input ``sin_ent1[176]``. Sign-off,
-  which times the tiles through their views, gives +4.6 ps;
-* the grid-only IR run at the top floorplan, 2.76% on VSS at the west SRAM
-  stacks on estimated loads, against 2.0%; sign-off's IR run at the
-  workload gives 1.63% on VSS and 1.66% on VDD.
+On top_route_5_eco4, the present layout and release 1.1, the sign-off
+command passes at both levels and so do the project's clock measure (no
+clock pin over 60 ps at SS; the worst is 59.7 ps) and flat timing (setup
++5.3 ps at SS, hold +1.2 ps at FF, the tiles flat). One of the project's
+checks fails: the grid-only IR run at the top floorplan, 2.76% on VSS in
+the die's south-west corner and at the west SRAM stacks on estimated loads,
+against 2.0%. Sign-off's IR run at the workload gives 1.63% on VSS and
+1.66% on VDD.
 
 The tile's timing views in the hand-off, like those the top was built and
 signed off with, leave out the tile's own on-chip variation and the slow
@@ -426,7 +421,7 @@ edge of a long wire in their input setup and hold constraints. A chip that
 times ``mle_tile`` through them reads its input setup up to about 50 ps
 too well at low slew and more behind a slow edge (record of
 top_route_5_eco2). The top's own paths into the tiles were mended by its ECO
-stages and, but for the one path above, pass flat timing, and the top's
+stages and pass flat timing, and the top's
 hand-off model is written from that layout. The corrected views (derates
 included, setup as a table over input slew) come with the next layout run.
 

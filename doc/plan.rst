@@ -618,25 +618,25 @@ mode at each corner, and ``make signoff`` fails on any pin over 60 ps.
      - Planned
      - top_route_5, global routing
      - top_route_5, routed
-     - top_route_5_eco3, routed
+     - top_route_5_eco4, routed
    * - tile clock pins
      - 496 to 542 ps, up to 198.5 ps of slew
      - about 320 ps, under 20 ps of slew
      - 312.5 to 325.6 ps, 12.8 ps of slew
      - 293.1 to 321.3 ps, 12.6 ps of slew
-     - 293.1 to 306.9 ps
+     - 293.0 to 306.3 ps
    * - top registers (mean)
      - about 800 ps
      - about 550 ps
      - 581.9 ps
      - 525.2 ps
-     - 525.1 ps
+     - 525.4 ps
    * - SRAM clock pins
      - 821 to 838 ps
      - within a leaf buffer of the registers
      - 570.6 to 598.5 ps
      - 539.7 to 573.2 ps
-     - 539.1 to 573.5 ps
+     - 539.7 to 573.4 ps
    * - worst clock-path slew
      - 198.5 ps
      - under 60 ps routed, 40 ps by estimate
@@ -649,7 +649,7 @@ mode at each corner, and ``make signoff`` fails on any pin over 60 ps.
      - under 36 ps
      - 16.3 ps from the mean at the clock stage, by estimate
      - 40.4 ps against 44.4 ps (sign-off)
-     - 40.2 ps against 44.4 ps (sign-off)
+     - 39.9 ps against 44.4 ps (sign-off)
 
 The routed column comes from the project's clock measure on top_route_5's
 final layout (commit a74befc) and, for the register mean and the port
@@ -672,9 +672,11 @@ On top_route_5_eco3 this took the four nets from 77.8, 67.8, 66.1 and
 59.7 ps on a net it did not touch. The east trunk, now on M6, brings the east
 tiles' clock pins 14.5 ps earlier, which halves the tiles' skew (28.2 to
 13.8 ps) but moves the paths into the east tiles, so the ECO's swap choice
-runs again after it (``eco_swap.tcl``). The routed column above is
-top_route_5_eco3's, from the project's clock measure and, for the register
-mean and the port register skew, from release 1.0's sign-off run.
+runs again after it (``eco_swap.tcl``), and a sizing ECO
+(``eco_size.tcl``) gives stronger drivers to the tile input paths whose
+cells are SLVT already. The routed column above is top_route_5_eco4's,
+from the project's clock measure and, for the register mean and the port
+register skew, from release 1.1's sign-off run.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

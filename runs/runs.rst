@@ -172,6 +172,16 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 4,860
      - 29,680
+   * - top_route_5_eco4
+     - fe6ea6a
+     - top_route_5_eco3's swap ECO database, sizing ECO, sign-off run
+     - +5.3 (sign-off and flat)
+     - 0.0
+     - +1.2 (sign-off and flat, FF)
+     - 0
+     - 0
+     - 4,860 (+0.5)
+     - 29,680
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
