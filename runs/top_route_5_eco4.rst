@@ -175,6 +175,16 @@ out are 525.4, 398.0 and 325.7 ps for ``clk`` at the top at SS, TT and FF
 (525.1, 397.7 and 325.4 on top_route_5_eco3). ``hdr_ready`` rose 7 ``clk``
 cycles after the release of ``rst_n`` on the final netlists.
 
+Release runs
+------------
+
+In a second clean checkout of fe6ea6a on the same results, ``signoff run
+--record`` at both levels wrote ``runs/signoff.csv`` (SIGNOFF PASS, tile 27
+and top 29 checks), and ``signoff run --release`` then gave SIGNOFF PASS at
+both levels (tile 28, top 30 checks). The command refuses the two options
+together. Its verdict leaves out the project's own checks, so the grid-only
+IR row in ``signoff/pending`` stands outside it.
+
 Judgement
 ---------
 
