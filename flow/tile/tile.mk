@@ -8,7 +8,10 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ORFS writes only under the build folder. DONT_USE_CELLS must be given here
 # because the platform sets it with = after the design configuration.
-TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The ORFS sub-make runs with -j1: a call that names several of its stages
+# (3_1, 3_2, 3_3) must run them in that order, and under the outer make's
+# -jN their recipes, which share no prerequisites there, would run together.
+TILE_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
 	WORK_HOME=$(CURDIR)/$(TILE_BUILD) \
 	RESULTS_DIR=$(CURDIR)/$(TILE_RESULTS) \

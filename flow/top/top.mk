@@ -14,7 +14,10 @@ TOP_TILE_GDS ?= build/tile/results/6_final.gds
 
 # ORFS writes only under the build folder. DONT_USE_CELLS must be given here
 # because the platform sets it with = after the design configuration.
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The ORFS sub-make runs with -j1: a call that names several of its stages
+# (3_1, 3_2, 3_3) must run them in that order, and under the outer make's
+# -jN their recipes, which share no prerequisites there, would run together.
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
 	RESULTS_DIR=$(CURDIR)/$(TOP_RESULTS) \
