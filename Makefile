@@ -26,8 +26,10 @@ bench-selftest:
 # levels and the project's own checks. A miss does not stop the rest, so
 # that every figure is made, but the target fails.
 SIGNOFF_OWN_CHECKS := scan-chains-tile scan-chains-top measure-tile measure-top flat-timing measure-cases \
-	scan-sim-tile scan-sim-top scan-sim-cases mbist-netlist xprop-final top-grid-ir top-grid-ir-cases \
-	xprop xprop-selftest
+	scan-sim-tile scan-sim-top scan-sim-cases mbist-netlist xprop-final xprop xprop-selftest
+
+# The grid IR run takes each instance's power from the top's sign-off run.
+SIGNOFF_AFTER_TOP := top-grid-ir top-grid-ir-cases
 
 signoff:
 	$(MAKE) tile-gds tile-views tile-clock-slew
@@ -36,6 +38,7 @@ signoff:
 	signoff run signoff/mle_tile.toml --out $(BUILD)/signoff/mle_tile -j 8 || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	signoff run signoff/mle_top.toml --out $(BUILD)/signoff/mle_top -j 8 || status=1; \
+	$(MAKE) -k $(SIGNOFF_AFTER_TOP) || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS

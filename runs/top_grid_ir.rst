@@ -143,7 +143,7 @@ Bad inputs
      - Input
      - Message
    * - ``feed_off``
-     - VDD bump pins 5 um off their straps
+     - VDD bump pins 7.5 um off their straps
      - ``is not on an M9 wire of VDD``
    * - ``no_bumps``
      - VDD bump pins removed
@@ -220,3 +220,231 @@ Not checked
   belonged to a 677.484 x 152.82 um die and matched neither floorplan, so the
   requirement run also failed on that comparison until they were printed
   again.
+
+Routed top at the workload
+--------------------------
+
+Sign-off's ir check of top_route_5_eco4 reads 11.6 mV (1.66%) on VDD and
+11.4 mV (1.63%) on VSS at the workload's 262.93 mW, while the run above reads
+13.8 and 19.3 mV at 264.89 mW. Both are PSM on the top's own grid fed at the
+bumps, so we took the grid-only run from its inputs to sign-off's, one input
+at a time. Sign-off's inputs were read from the PSM script its ir check writes
+for each net and from the instance table of its power run. Its report::
+
+    drop/VSS  1.6294 % (at most 2), 11.4 mV at clkbuf_sram_u_list_ram6_u_macro (22.896, 7.02)
+    drop/VDD  1.664 % (at most 2), 11.6 mV at clkbuf_sram_u_list_ram2_u_macro (22.896, 148.23)
+
+Several inputs were already the same in both runs and were left alone:
+
+* M1 to M7 and V1 to V8 at the same resistance (M1 1.268 ohm per square,
+  M7 0.401, V1 17.2 ohm per cut, V8 6.3);
+* each tile as one load of 27.36 mW on its M7 pins, which PSM joins at one
+  node, so the tile's own grid is ideal in both;
+* each SRAM's power on the macro instance itself, spread over its M4 pins,
+  which PSM likewise joins at one node;
+* the 102 feed points of each net, at the same places.
+
+The floorplan holds 5,512 tap and end cells, not the 4,421 of the first
+floorplan above. Each step below ran on one thread with a copy of
+``grid_ir.tcl`` changed for that input, three runs at a time, and each row
+keeps the changes above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Input changed
+     - VDD, mV (%)
+     - VSS, mV (%)
+     - Worst pin, VDD / VSS
+     - Run (s)
+   * - 0
+     - none: top floorplan, 20 mW of top logic over the taps, 264.89 mW
+     - 13.8 (1.97)
+     - 19.3 (2.76)
+     - row ends at (11.4, 146.1) / (24.0, 4.3)
+     - 83
+   * - 1
+     - routed top (``6_final.odb``) for the floorplan
+     - 13.7 (1.96)
+     - 19.2 (2.74)
+     - the same row ends
+     - 104
+   * - 2
+     - top logic at its workload power, 16.84 mW, still over the taps
+     - 12.9 (1.84)
+     - 18.1 (2.59)
+     - the same row ends
+     - 116
+   * - 3
+     - top logic at its placed cells, each at its own workload power
+     - 11.0 (1.57)
+     - 15.0 (2.14)
+     - ``clkbuf_sram_u_list_ram2_u_macro`` (22.9, 148.2) /
+       ``clkbuf_sram_u_list_ram6_u_macro`` (22.9, 7.0)
+     - 113
+   * - 4
+     - SRAMs at the workload's 3.13 and 2.13 mW (stated figure and the
+       leakage of the power view)
+     - 11.3 (1.61)
+     - 15.4 (2.20)
+     - the same buffers
+     - 93
+   * - 5
+     - M8 and M9 at sign-off's 0.401 ohm per square for the rcx values,
+       0.338 and 0.356
+     - 12.3 (1.76)
+     - 16.9 (2.41)
+     - the same buffers
+     - 94
+   * - 6
+     - feed points as sign-off's 2 x 2 um squares for 0.1 um points
+     - 11.6 (1.66)
+     - 11.4 (1.63)
+     - the same buffers
+     - 153
+
+Step 6 gives sign-off's figures at sign-off's pins. The database changes
+0.1 mV. On VSS the feed points account for 5.5 of the 7.9 mV between the
+two runs and the top logic for 4.2 mV (1.1 from its power, 3.1 from its
+placement), while sign-off's higher M8 and M9 resistance adds back 1.5 mV
+and the SRAMs' leakage 0.4 mV. On VDD the top logic accounts for 2.7 mV and
+the feed points for 0.7 mV.
+
+PSM ties a 0.1 um point to the one M9 node nearest to it, which on these
+straps lies on the strap's centre line. That line of nodes is joined to the
+V8 arrays under the M8 crossings at one end only. At every bump one of the
+three points therefore feeds nothing (its node carries no current in the EM
+output), on both nets. The other two reach the arrays through about 0.5 and
+2.5 um of the centre line on VDD but 1.5 and 5.5 um on VSS, because the VSS
+bumps lie 2.5 um below their M8 straps and the VDD bumps 2.5 um above
+theirs. This is why the old run read 2.76% on VSS against 1.97% on VDD on a
+grid that is the same for both nets. A 2 um square spans the strap and takes
+in the nodes of the via arrays next to it. Squares written into the vsrc file
+give the same 11.6 and 11.4 mV as sign-off's pin boxes. With the whole
+2 x 16 um bump pin as the source and the inputs of step 6 otherwise, the drop
+is 10.8 mV on each net, so three squares per bump stay slightly on the safe
+side.
+
+The taps stand only where the top has rows of its own, and 63% of them are in
+the west region. Spread evenly, 16.84 mW put 10.6 mW into the west region and
+2.1 mW into each of its corners below and above the SRAM stacks, which lie
+38 and 53 um from the nearest bumps of one net. The placed logic draws 5.8 mW in the west
+region and 0.42 and 0.27 mW in those corners, and 7.5 mW along the spine,
+where the spread gave 2.1 mW. The worst pin therefore moves from the row ends
+in the corners to the SRAMs' clock buffers beside the stacks.
+
+Sign-off's 1.66% holds against the requirement, and so does the corrected
+grid-only run below at 1.53%. Both take the routed layout, every instance at
+its workload power and feed points that span the strap. The old 2.76% rested
+on an even spread of estimated logic power and on point feeds, and neither
+describes the block. With the tile's 0.22% added and scaled to 1.25 times the
+workload's power, sign-off gives (1.66 + 0.22) x 1.25 = 2.35% and the
+corrected run (1.53 + 0.22) x 1.25 = 2.19%, both within the 3% limit.
+
+Corrected run
+~~~~~~~~~~~~~
+
+``make top-grid-ir`` now reads the routed top and the instance table of the
+top's sign-off power run (``GRID_IR_DATABASE``, ``GRID_IR_POWER``). Every
+instance draws its own workload power, each tile its sign-off power, and each
+SRAM the stated figure on top of its leakage. Each feed point is a square as
+wide as the bump's pin. M8 and M9 keep the rcx values, because sign-off's
+0.401 ohm per square is M7's figure carried up, not kit data. The limit
+stays at 2.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Before
+     - After
+   * - database
+     - top floorplan
+     - routed top, top_route_5_eco4
+   * - top logic
+     - 20 mW over 5,512 taps
+     - 16.84 mW at 29,680 placed cells
+   * - SRAMs
+     - 3.0 and 2.0 mW
+     - 3.13 and 2.13 mW
+   * - feed points
+     - 0.1 um points
+     - 2.0 um squares
+   * - total power
+     - 264.89 mW
+     - 262.93 mW
+   * - VDD
+     - 13.8 mV (1.97%)
+     - 10.7 mV (1.53%)
+   * - VSS
+     - 19.3 mV (2.76%)
+     - 10.6 mV (1.51%)
+
+The run takes 78 to 90 s on 2 threads::
+
+    VDD worst 10.7 mV (1.53% of 0.7 V), 102 feed points, 262.93 mW
+        tile 8.1 mV at u_tile0 (134.7, 119.7)
+        SRAM 10.2 mV at u_list_ram2.u_macro (16.7, 133.4)
+        cell 10.7 mV at clkbuf_sram_u_list_ram2_u_macro (22.9, 148.2)
+    VSS worst 10.6 mV (1.51% of 0.7 V), 102 feed points, 262.93 mW
+        tile 7.3 mV at u_tile7 (134.7, 35.3)
+        SRAM 10.0 mV at u_list_ram6.u_macro (16.7, 22.0)
+        cell 10.6 mV at clkbuf_sram_u_list_ram6_u_macro (22.9, 7.0)
+
+It is sign-off's figure less 0.9 mV on VDD and 0.8 mV on VSS, which is the
+M8 and M9 resistance alone (the same run with 0.401 ohm per square gives
+11.6 and 11.4 mV).
+
+Two faults of the script came up on the way. The loaded power was compared
+with PSM's total to 0.1%, but PSM prints the total to three digits, so the
+step 2 run stopped at 261.74 mW against a printed 2.62e-01 W. The comparison
+now allows half of the last printed digit. The kind of each worst pin was
+taken from its name, which counts the tie cells of the SRAM wrappers
+(``u_list_ram2.u_macro_446``) as SRAMs on the routed top. It is now taken from
+the master.
+
+The table must hold exactly the database's instances, so a table of another
+layout fails the run. A fifth bad-input case checks this. All five cases now
+run on the routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Message
+   * - ``feed_off``
+     - VDD bump pins 7.5 um off their straps
+     - ``VDD feed point (13.062, 11.490) is not on an M9 wire of VDD``
+   * - ``no_bumps``
+     - VDD bump pins removed
+     - ``no feed points for VDD``
+   * - ``tile_open``
+     - tile grid removed
+     - ``PSM-0069``, after ``PSM-0038`` on the tiles' M7 straps
+   * - ``narrow``
+     - M8 at 0.4 um
+     - ``VDD drops 2.66%, VSS drops 3.43% against the top's 2.0%``
+   * - ``power_short``
+     - the table without ``clkbuf_sram_u_list_ram6_u_macro``
+     - ``clkbuf_sram_u_list_ram6_u_macro has no row in the power table``
+
+All five fail as they must.
+
+Open and not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The run needs the instance table of the top's sign-off run. ``make
+  signoff`` still runs ``top-grid-ir`` and ``top-grid-ir-cases`` among the
+  project's checks before that run, so from a clean build both fail on the
+  missing table, and in an old build they would read the last run's table if
+  its instances matched. The two targets must move after the top's sign-off
+  run in that target.
+* The M8 and M9 resistance. The platform gives none, and the two runs take
+  different values for it (0.9 mV apart).
+* The workload's activity comes from a simulation without cell delays, so
+  glitch power is left out, and the SRAM figures are stated, not measured.
+* Each tile's grid is ideal beyond its pins, and its own drop is added from
+  the tile's sign-off run.
+* Current density, and the steps' script, which was not kept.

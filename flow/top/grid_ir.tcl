@@ -12,6 +12,8 @@ set supply 0.7
 # its set_wire_rc lines need a Liberty file and PSM does not use them. The
 # platform leaves M8 and M9 out, so they take the RESOVER values of the kit's
 # rcx rules, which are also kOhm per um at the 0.04 um minimum width.
+# Sign-off's ir check gives them M7's 0.401 ohm per square instead, which
+# reads 1.0 to 1.5 mV higher on this grid.
 set_cmd_units -resistance kOhm -capacitance fF -distance um -time ns
 set platform_rc [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $platform_rc] \n] {
@@ -83,6 +85,10 @@ if {[info exists ::env(CASE)]} {
 # because pdngen adds short pins where straps reach the die edge. PSM moves a
 # point that misses its net's M9 to the nearest node without a word, so every
 # point is checked here.
+# Each point is a square as wide as the bump's pin, as sign-off feeds it. A
+# smaller point lands on the one node of the strap's centre line nearest to
+# it, and PSM joins that line to the V8 arrays at one end only, so one point
+# of every bump fed nothing and VSS read 5.5 mV high.
 set m9 [$tech findLayer M9]
 set bump_length [expr {round($::env(BUMP_SIZE) * $dbu)}]
 set table [open $out/sources.toml w]
@@ -102,7 +108,7 @@ foreach net_name {VDD VSS} {
             foreach box [$pin getBoxes] {
                 if {[$box getTechLayer] eq $m9 && [$box getDY] == $bump_length} {
                     lappend bumps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {[$box getDX] / double($dbu)}]]
                 }
             }
         }
@@ -115,7 +121,7 @@ foreach net_name {VDD VSS} {
     set vsrc [open $out/$net_name.vsrc w]
     puts $table "sources.$net_name = \["
     foreach bump [lsort -real -index 0 [lsort -real -index 1 $bumps]] {
-        lassign $bump x y
+        lassign $bump x y feed_size
         set entries {}
         foreach point_y [list [expr {$y - 6}] $y [expr {$y + 6}]] {
             set on_strap 0
@@ -131,7 +137,7 @@ foreach net_name {VDD VSS} {
                 error [format "grid_ir: %s feed point (%.3f, %.3f) is not on an M9 wire of %s" \
                     $net_name $x $point_y $net_name]
             }
-            puts $vsrc [format "%.3f,%.3f,0.1,%.2f" $x $point_y $voltage]
+            puts $vsrc [format "%.3f,%.3f,%.3f,%.2f" $x $point_y $feed_size $voltage]
             lappend entries [format {["M9", %.3f, %.3f]} $x $point_y]
         }
         puts $table "    [join $entries {, }],"
@@ -142,53 +148,62 @@ foreach net_name {VDD VSS} {
 }
 close $table
 
-# PROVISIONAL CELLS
-# The floorplan holds the tie cells at provisional places, stacked over the
-# tiles, until global placement. They draw no power and are taken out here.
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus NONE
-    }
-}
-
 # LOADS
-# Each tile and SRAM draws its power at its own supply pins. The top's own
-# logic is not placed yet, so its power is shared out over the tap cells,
-# which stand evenly along every row.
+# Every instance draws its power of the workload run at its own supply pins.
+# That run has no power for the tiles, which take their own sign-off figure,
+# and only leakage for the SRAMs, whose run-time views leave out internal
+# power, so the stated macro figure is added to it.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
-set loads {}
-set taps {}
+set power_file [open $::env(POWER_TABLE)]
+if {[gets $power_file] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+    error "grid_ir: $::env(POWER_TABLE) is not an instance power table"
+}
+while {[gets $power_file line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+        error "grid_ir: unparsed line in $::env(POWER_TABLE): $line"
+    }
+    set table_mw([lindex $fields 0]) [expr {[lindex $fields 5] * 1e3}]
+}
+close $power_file
+
+# The table writes names without escapes. A name that two instances share
+# would find its row gone the second time.
+set total_mw 0.0
+set load_count 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    switch -- [$master getName] {
-        mle_tile { set power_mw $::env(TILE_MW) }
-        fakeregfile_128x64 { set power_mw $::env(LIST_RAM_MW) }
-        fakeram_256x64 { set power_mw $::env(BUFFER_RAM_MW) }
-        default {
-            if {[$master getType] eq "CORE_WELLTAP"} {
-                lappend taps $inst
-            }
-            continue
+    set name [$inst getName]
+    set row_name [string map {\\ {}} $name]
+    if {![info exists table_mw($row_name)]} {
+        error "grid_ir: $name has no row in the power table"
+    }
+    set power_mw $table_mw($row_name)
+    unset table_mw($row_name)
+    switch -- [[$inst getMaster] getName] {
+        mle_tile {
+            set power_mw $::env(TILE_MW)
+            set kind($name) tile
+        }
+        fakeregfile_128x64 {
+            set power_mw [expr {$power_mw + $::env(LIST_RAM_MW)}]
+            set kind($name) SRAM
+        }
+        fakeram_256x64 {
+            set power_mw [expr {$power_mw + $::env(BUFFER_RAM_MW)}]
+            set kind($name) SRAM
         }
     }
-    lappend loads [list [$inst getName] $power_mw]
+    if {$power_mw > 0} {
+        set_pdnsim_inst_power -inst $name -power [expr {$power_mw * 1e-3}]
+        set total_mw [expr {$total_mw + $power_mw}]
+        incr load_count
+    }
 }
-if {![llength $taps]} {
-    error "grid_ir: no tap cells to carry the top logic"
+if {[array size table_mw]} {
+    error "grid_ir: [lindex [array names table_mw] 0] of the power table is not in the database"
 }
-set tap_mw [expr {$::env(TOP_LOGIC_MW) / double([llength $taps])}]
-foreach tap $taps {
-    lappend loads [list [$tap getName] $tap_mw]
-}
-set total_mw 0.0
-foreach load $loads {
-    lassign $load name power_mw
-    set_pdnsim_inst_power -inst $name -power [expr {$power_mw * 1e-3}]
-    set total_mw [expr {$total_mw + $power_mw}]
-}
-puts [format "grid_ir: %.2f mW in %d loads, %.4f mW on each of %d taps" \
-    $total_mw [llength $loads] $tap_mw [llength $taps]]
+puts [format "grid_ir: %.2f mW in %d loads" $total_mw $load_count]
 
 # ANALYSIS
 # A PSM warning fails the run too, since an unconnected shape or instance
@@ -205,11 +220,13 @@ foreach net_name {VDD VSS} {
     if {[regexp {\[(WARNING|ERROR) PSM-\d+\][^\n]*} $report message]} {
         error "grid_ir: $message"
     }
-    if {![regexp {Total power\s*:\s*(\S+) W} $report -> psm_power]
+    if {![regexp {Total power\s*:\s*(\S+)e(\S+) W} $report -> mantissa exponent]
         || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $report -> worst]} {
         error "grid_ir: no IR report for $net_name"
     }
-    if {abs($psm_power * 1e3 - $total_mw) > 1e-3 * $total_mw} {
+    # PSM prints the power to three digits
+    set psm_power [expr {$mantissa * pow(10, $exponent)}]
+    if {abs($psm_power * 1e3 - $total_mw) > 0.5e3 * pow(10, $exponent - 2)} {
         error [format "grid_ir: PSM loaded %.3f mW of %.3f mW on %s" \
             [expr {$psm_power * 1e3}] $total_mw $net_name]
     }
@@ -221,13 +238,9 @@ foreach net_name {VDD VSS} {
     while {[gets $voltages line] >= 0} {
         lassign [split $line ,] name - - x y pin_voltage
         set drop [expr {$net_name eq "VDD" ? $supply - $pin_voltage : $pin_voltage}]
-        switch -glob -- $name {
-            u_tile* { set kind tile }
-            u_*ram* { set kind SRAM }
-            default { set kind row }
-        }
-        if {![info exists worst_pin($kind)] || $drop > [lindex $worst_pin($kind) 0]} {
-            set worst_pin($kind) [list $drop $name $x $y]
+        set pin_kind [expr {[info exists kind($name)] ? $kind($name) : "cell"}]
+        if {![info exists worst_pin($pin_kind)] || $drop > [lindex $worst_pin($pin_kind) 0]} {
+            set worst_pin($pin_kind) [list $drop $name $x $y]
         }
     }
     close $voltages
@@ -235,10 +248,10 @@ foreach net_name {VDD VSS} {
     set percent [expr {100 * $worst / $supply}]
     set line [format "%s worst %.1f mV (%.2f%% of %.1f V), %d feed points, %.2f mW" \
         $net_name [expr {$worst * 1e3}] $percent $supply $feed_count($net_name) $total_mw]
-    foreach kind {tile SRAM row} {
-        if {[info exists worst_pin($kind)]} {
-            lassign $worst_pin($kind) drop name x y
-            append line [format "\n    %s %.1f mV at %s (%.1f, %.1f)" $kind [expr {$drop * 1e3}] $name $x $y]
+    foreach pin_kind {tile SRAM cell} {
+        if {[info exists worst_pin($pin_kind)]} {
+            lassign $worst_pin($pin_kind) drop name x y
+            append line [format "\n    %s %.1f mV at %s (%.1f, %.1f)" $pin_kind [expr {$drop * 1e3}] $name $x $y]
         }
     }
     puts "grid_ir: $line"
