@@ -10,11 +10,16 @@ export TMPDIR := /tmp
 all: tile-place top-place
 
 # CONTINUOUS INTEGRATION
-ci: function bench-selftest tile-ci top-ci-placed xprop xprop-selftest
+ci: function eco-function bench-selftest tile-ci top-ci-placed xprop xprop-selftest
 
 function:
 	signoff run signoff/mle_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile_function -j 4
 	signoff run signoff/mle_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function -j 8
+
+# The ECO's configuration on the patched copy of the RTL and bench
+.PHONY: eco-function
+eco-function: eco-src
+	signoff run signoff/mle_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function -j 8
 
 # Each check of the top-level bench fails on its bad input, an RTL patch
 .PHONY: bench-selftest
@@ -22,8 +27,9 @@ bench-selftest:
 	BENCH_SELFTEST_BUILD=$(CURDIR)/$(BUILD)/bench_selftest sh tests/bench/selftest.sh
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the sign-off command at both
-# levels and the project's own checks. A miss does not stop the rest, so
+# Every level from a clean checkout to GDS, the release's ECO on the routed
+# top, the sign-off command on the tile, the released top and the ECO, and
+# the project's own checks on both tops. A miss does not stop the rest, so
 # that every figure is made, but the target fails.
 SIGNOFF_OWN_CHECKS := scan-chains-tile scan-chains-top measure-tile measure-top flat-timing measure-cases \
 	scan-sim-tile scan-sim-top scan-sim-cases mbist-netlist xprop-final xprop xprop-selftest
@@ -34,11 +40,14 @@ SIGNOFF_AFTER_TOP := top-grid-ir top-grid-ir-cases
 signoff:
 	$(MAKE) tile-gds tile-views tile-clock-slew
 	$(MAKE) top-gds top-images top-sram-views
+	$(MAKE) eco-gds eco-images
 	status=0; \
 	signoff run signoff/mle_tile.toml --out $(BUILD)/signoff/mle_tile -j 8 || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	signoff run signoff/mle_top.toml --out $(BUILD)/signoff/mle_top -j 8 || status=1; \
 	$(MAKE) -k $(SIGNOFF_AFTER_TOP) || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	signoff run signoff/mle_top_eco.toml --out $(BUILD)/signoff/mle_top_eco -j 8 || status=1; \
 	exit $$status
 
 # PROTOCOL MODELS
@@ -54,6 +63,7 @@ model:
 -include scripts/measure.mk
 -include flow/top/grid_ir.mk
 -include flow/handoff/handoff.mk
+-include flow/eco/eco.mk
 
 # PLACED TILE VIEWS
 # CI stops the tile at placement, so the top's synthesis and early checks

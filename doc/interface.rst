@@ -442,7 +442,7 @@ header whose result has not left on ``res_`` when ``COMMAND`` is written may
 or may not see it, and every header accepted after the first one that sees
 it sees it too.
 
-READ_COUNTS loads ``COUNTS`` and ``FREE`` from the core. The counts are taken
+A READ_COUNTS that ends OK loads ``COUNTS`` and ``FREE`` from the core. The counts are taken
 in one core cycle and follow each list's write-back. An entry unlinked by a
 header can still be counted in ``COUNTS`` and in the free segments until 512
 core cycles after that header's result has left on ``res_``, and an entry
@@ -462,12 +462,20 @@ reset edge (OKAY, then ABORTED) and a command that the core finished just
 before the reset but whose answer had not yet reached the register port. In
 every case the core reset has emptied the lists, so no entry survives.
 
-A READ_COUNTS that a core reset ends ABORTED may still have loaded
-``COUNTS`` and ``FREE``, because the core can answer it just before the
-reset reaches the register port. They then hold the counts that the core
-took before the reset. A READ_COUNTS cut short by a fabric reset never loads
-them, even when the core carries it out, so they read 0 from the fabric
-reset until the next READ_COUNTS.
+A READ_COUNTS that ends ABORTED leaves ``COUNTS`` and ``FREE`` as they were
+before it was written, in each of these cases:
+
+* MBIST is pending or running when the core takes the command;
+* a core reset meets the command, including a command that the core
+  answered just before the reset reached the register port.
+
+A READ_COUNTS cut short by a fabric reset never loads them, even when the
+core carries it out, so they read 0 from the fabric reset until the next
+READ_COUNTS that ends OK. Revision 1.2 of the block (the register port ECO
+of release 1.2) made an ABORTED READ_COUNTS leave them unchanged. Up to
+release 1.1 one answered ABORTED for MBIST loaded the counts of the core's
+previous answer, and one ended by a core reset could load the counts that
+the core took before the reset.
 
 Full list and full pool
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -114,8 +114,8 @@ if {[info exists ::env(CLOCK_PINS)] && $::env(CLOCK_PINS) ne ""} {
             }
             lappend late $arrival
             lappend early [get_property $pin arrival_min_rise]
-            puts [format "clock pin %s %s: late %.1f ps, early %.1f ps" $label [get_full_name $pin] \
-                $arrival [lindex $early end]]
+            puts [format "clock pin %s %s: late %.1f ps, early %.1f ps, slew %.1f ps" $label [get_full_name $pin] \
+                $arrival [lindex $early end] [get_property $pin slew_max]]
         }
         if {[llength $late]} {
             set latest [tcl::mathfunc::max {*}$late]

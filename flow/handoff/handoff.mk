@@ -1,7 +1,8 @@
 include flow/stamp.mk
 
 HANDOFF := build/handoff
-HANDOFF_TOP_RESULTS ?= build/top/results
+# The top is handed off as release 1.2, the released layout after its ECO
+HANDOFF_TOP_RESULTS ?= build/eco/results
 HANDOFF_TILE_RESULTS ?= build/tile/results
 HANDOFF_JOBS ?= 3
 HANDOFF_WORK := $(HANDOFF)/work
