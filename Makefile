@@ -32,7 +32,7 @@ bench-selftest:
 # the project's own checks on both tops. A miss does not stop the rest, so
 # that every figure is made, but the target fails.
 SIGNOFF_OWN_CHECKS := scan-chains-tile scan-chains-top measure-tile measure-top flat-timing measure-cases \
-	scan-sim-tile scan-sim-top scan-sim-cases mbist-netlist xprop-final xprop xprop-selftest
+	scan-sim-tile scan-sim-top scan-sim-cases mbist-netlist xprop-final xprop xprop-selftest mutant-proofs
 
 # The grid IR run takes each instance's power from the top's sign-off run.
 SIGNOFF_AFTER_TOP := top-grid-ir top-grid-ir-cases
@@ -49,6 +49,13 @@ signoff:
 	$(MAKE) -k eco-checks || status=1; \
 	signoff run signoff/mle_top_eco.toml --out $(BUILD)/signoff/mle_top_eco -j 8 || status=1; \
 	exit $$status
+
+# MUTANT PROOFS
+# The surviving mutants proved equivalent on their units, and one that is
+# not equivalent, whose proof must end in a counterexample
+.PHONY: mutant-proofs
+mutant-proofs:
+	FORMAL_BUILD=$(CURDIR)/$(BUILD)/formal sh tests/formal/run.sh
 
 # PROTOCOL MODELS
 model:

@@ -284,3 +284,114 @@ Each went through the pipeline model again before it was kept.
   which its half has no row write.
 * The priority list grows from segment 0 and the overflow list from segment
   15, which removes the segment lists and the free list.
+
+Surviving mutants
+-----------------
+
+The mutants check of the sign-off run at the top left four mutants alive, two
+of the full draw and two of the control draw. A survivor is closed when it is
+proved equivalent to the design at the ports of the top, for every input
+sequence that the Interface specification allows, or killed by a testbench
+check. Three are closed and one is still undecided. A proof counts only when
+it closes without a bound, by PDR or by k-induction, and every proof must
+also reach its covers, so that no assumption leaves it nothing to check. In a
+proof on a unit, the original and the mutated copy start from any common
+state and then take the power-on reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 12 36 12
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Proof or test
+     - Run time
+   * - 0 (all)
+     - ``buffer_test_we`` loads 1 outside the core reset (``mle_top``), so
+       every buffer access of a March run is a write
+     - undecided
+     - None closes. See below.
+     - none
+   * - 7 (all)
+     - the handle search's ``settle`` count wraps at zero (``mle_segmap``)
+     - killed
+     - ``review``: 48 APPENDs on an idle engine must each be done within 13
+       ``hclk`` cycles. Bench case handle settle wraps.
+     - 0.34 s
+   * - 100 (control)
+     - ``command_pending`` is not cleared by ``hrst_n`` (``mle_ahb``)
+     - equivalent
+     - PDR on the register port with its fabric reset synchronizer, both
+       clocks free
+     - 575 s
+   * - 109 (control)
+     - ``append_pending`` lasts one cycle (``mle_writeback``)
+     - equivalent
+     - PDR on the write-back under the idle row rule. The rule is proved by
+       k-induction of depth 3 on the list pipeline, the row control path by
+       k-induction of depth 72, and the command hold by PDR.
+     - 9 s, 26 s, 10 s, 1 s
+
+The proofs run with ``sh tests/formal/run.sh`` (``FORMAL_BUILD`` names the
+work folder) in about 14 minutes on one thread, covers included. The script
+fails on any proof that ends in a counterexample, gives up, errs or times out.
+It also proves the settle mutant of the segment map, which is not equivalent,
+and requires that proof to end in a counterexample.
+
+Mutant 100 can hold a pending command for one more ``hclk`` edge while
+``hrst_n`` is low, when the synchronized acknowledge is still high. The proof
+takes the register port and the top's fabric reset synchronizer as the unit
+and assumes three rules of the Interface specification. The fabric drives IDLE
+while ``hresetn`` is asserted (Registers), ``hresetn`` is asserted for 2
+``hclk`` cycles at least and the run starts in that reset (Resets), and
+``test_mode`` changes only while ``hresetn`` is asserted (Test). Scan shift is
+outside the proof, since the RTL does not model the chains. Under these rules
+no data phase is open while the two copies differ. The acknowledge
+synchronizer clears at the first edge of the reset and the mutated flop at the
+second, so the copies agree again before the release.
+
+Mutant 109 would lose a queued append whose write must wait for its half.
+That never happens, because the sequencer reads no row in the cycle after the
+last row of a list that a queued append waits for, so the row behind it at
+the write-back is idle and the append is written at once. The proof is split
+in four parts.
+
+* The write-back and its mutated copy agree at every port when the row after
+  the end of a list that takes a queued append carries no list entries.
+* That rule holds at the write-back for the sequencer, command engine and
+  write-back, with the intake, segment map and register port as free inputs
+  and the rows delayed by 68 cycles. Invariants on the rows in flight and on
+  list ownership close the induction.
+* The read port, the eight tiles and the turn pass the row control to the
+  write-back 68 cycles late and unchanged whenever the core is out of reset.
+* The register port changes the command only with ``cmd_valid`` low and
+  lowers ``cmd_valid`` only after ``cmd_done`` or in the core reset, for any
+  pair of clocks.
+
+The second part assumes that the core reset is asserted at power-up and for
+4 ``clk`` cycles at least (Interface specification, Resets). With the idle
+row removed from a copy of the sequencer, the second part no longer closes,
+and a bounded search breaks its invariants 11 cycles after the reset.
+
+Mutant 7 is not equivalent. The pool then offers a handle in one cycle of
+four, and an APPEND waits up to three more core cycles for it. A command that
+the core answers at once may take 10 to 15 ``hclk`` cycles (Interface
+specification, Commands), so no check taken from the specification sees the
+change. The design answers an APPEND on an idle engine in 12 or 13 ``hclk``
+cycles (over 2,000 APPENDs in eight seeds, never 14), and the mutant in 12 to
+14, so the ``review`` test now holds APPENDs on an idle engine to 13 cycles.
+The mutant fails it in every seed tried.
+
+Mutant 0 stays undecided, which counts as a miss. In a March run the read of a
+read-write pair now writes the word that the next cycle writes anyway, a read
+of the last element writes the zeros that the word already holds, and the
+macro returns the old word on a write, so a run and its outcome do not change.
+A core reset between the two halves of a pair drops the write but not the
+early one, so one buffer word then differs from the design's. The ports see it
+only if the result path reads that word before an APPEND rewrites it. The
+result path reads the buffer only at the handle of a live entry, whose APPEND
+wrote the word after the reset, but a proof of that needs the handle fields of
+the list macros and of every row in the tiles, and no engine here closes it.
+No testbench check can see the word either, because the bench has no other way
+to read the buffer macro. The mutant is kept as a listed survivor.

@@ -2035,6 +2035,40 @@ module mle_tb;
         send_for(model.lists[0][i]);
     drain();
     check_counts();
+    append_latency();
+  endtask
+
+  // The core answers an APPEND on an idle engine after a fixed number of
+  // cycles, so the register port sees it done 12 or 13 hclk cycles after the
+  // write. A handle offered late by the pool shows as 14.
+  localparam int APPEND_IDLE_HCLK = 13;
+
+  task automatic append_latency();
+    bit [31:0] status;
+    int        cycles;
+    int        longest = 0;
+    realtime   done_time;
+
+    for (int i = 0; i < 48; i++) begin
+      entry_t e = persistent_entry(tagged_bits(16'hC7B0, i), i % 2);
+      stage(e);
+      wait_hclk($urandom_range(3));
+      #($urandom_range(99) * 0.025);
+      append_id++;
+      e.id = append_id;
+      model.issue_append(e, $realtime);
+      timed_command(COMMAND_APPEND, status, cycles, done_time);
+      code_count[status[3:2]]++;
+      if (status[3:2] != CODE_OK)
+        fail($sformatf("APPEND answered %0d on an idle engine", status[3:2]));
+      if (!model.append_done(e.id, status[3:2], status[15:8], done_time))
+        fail(model.message);
+      if (cycles < 0 || cycles > APPEND_IDLE_HCLK)
+        fail($sformatf("APPEND on an idle engine took more than %0d hclk cycles", APPEND_IDLE_HCLK));
+      else if (cycles > longest)
+        longest = cycles;
+    end
+    note($sformatf("APPEND on an idle engine done after %0d hclk cycles at most", longest));
   endtask
 
   // R4 and R5 on full lists
