@@ -13,10 +13,8 @@ Every figure below names the run it comes from. The present layout is
 top_route_5_eco4, release 1.1 (the Design plan, Top clock distribution:
 ``clk`` on the south edge, a designed trunk, and a clock ECO and a sizing
 ECO on the routed top), which the release's hand-off run read (record of
-top_route_5_eco4);
-figures still marked top_route_4 or handoff_1 come from an earlier layout
-and have not been measured again. The tile figures are those of
-tile_route_3, which is signed off.
+top_route_5_eco4). Every figure of the top was measured on that layout. The
+tile figures are those of tile_route_3, which is signed off.
 
 top_route_5_eco4 has SIGNOFF PASS at both levels and passes the project's
 clock measure and flat timing, but the project's grid-only IR run fails,
@@ -141,9 +139,9 @@ budgets count from it.
      - 142.2
 
 At SS the tiles' clock pins are reached 293.0 to 306.3 ps after ``clk``, and
-the SRAMs 539.7 to 573.4 ps after it (top_route_5_eco4). The tiles' clock
-pins had 12.6 ps of slew on top_route_5; the clock ECO left their drivers
-and wires in place.
+the SRAMs 539.7 to 573.4 ps after it. The tiles' clock pins see 12.4 to
+12.5 ps of slew at SS and 6.6 to 6.7 ps at FF (top_route_5_eco4, the
+project's clock measure).
 
 In shift, ``clk`` and ``hclk`` must come from one source with their rising
 edges aligned at the pins, at most 50 ps apart. The shift constraints add
@@ -376,8 +374,8 @@ Layers and area
 The outline is 686.124 x 154.98 um (106,335 um2). Inside it the block uses
 M1 to M7 for signals and M8 and M9 for its power mesh alone. The abstract
 obstructs the whole outline on M1 to M9, so the chip routes nothing over the
-block and reaches it only at its pins. The signal pins (top_route_4, and
-``clk`` from top_route_5 on) are:
+block and reaches it only at its pins. The signal pins, read from the
+database of top_route_5_eco4, are:
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +387,7 @@ block and reaches it only at its pins. The signal pins (top_route_4, and
      - ``rst_n``, ``hdr_valid``, ``hdr_ready``, ``hdr_data``
      - M4 and M6
    * - south, x = 354.2 um, in the channel between ``u_tile6`` and
-       ``u_tile5`` (top_route_5)
+       ``u_tile5``
      - ``clk``
      - M5
    * - east, at the spine (y = 73.5 to 81.5 um)

@@ -13,8 +13,10 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_START := $(TOP_RESULTS)/6_final.odb
 
-# The ECO's stages run on 4 threads, beside other runs.
-ECO_ORFS = $(subst $(TOP_BUILD),$(ECO_BUILD),$(TOP_ORFS))
+# Synthesis runs on 4 threads and the stages on the routed top on 8, as the
+# release's stages do.
+ECO_ORFS_SYNTH = $(subst $(TOP_BUILD),$(ECO_BUILD),$(TOP_ORFS))
+ECO_ORFS = $(subst $(TOP_BUILD),$(ECO_BUILD),$(TOP_ORFS_ROUTE))
 
 # PATCHED COPY
 STAMP_FILES_eco_src := $(ECO_PATCHES) $(sort $(wildcard rtl/top/*.v rtl/tile/*.v tb/*.sv model/*.sv model/macros/*.v))
@@ -35,8 +37,8 @@ eco-src: $(ECO_SRC)/applied
 # RTL and its patches count, so that a bench patch redoes no stage.
 STAMP_FILES_eco_rtl := $(sort $(wildcard eco/rtl_*.patch)) $(sort $(wildcard rtl/top/*.v rtl/tile/*.v))
 $(ECO_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/eco_rtl.sha $(TOP_STAMPS)/synth.sha | $(ECO_SRC)/applied
-	$(ECO_ORFS) clean_synth
-	$(ECO_ORFS) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/top/*.v | sort | tr '\n' ' ')" \
+	$(ECO_ORFS_SYNTH) clean_synth
+	$(ECO_ORFS_SYNTH) VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/top/*.v | sort | tr '\n' ' ')" \
 	    do-yosys-canonicalize do-yosys
 
 .PHONY: eco-synth

@@ -1,0 +1,95 @@
+release_1_2: rebuild from an empty build folder
+===============================================
+
+Release 1.1's runs started from a build folder that already held every
+stage, so no stage ran and they did not show that the committed files
+rebuild the released layout. From an empty build folder in a clean checkout
+of 6720190, ``make -j6 signoff`` stopped in its first minute::
+
+    [ERROR ORD-0007] .../3_2_place_iop.odb does not exist
+
+``flow/tile/tile.mk`` gave one ORFS sub-make the goals
+``do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp``, and under the
+outer make's ``-j6`` the sub-make ran them together, since they share no
+prerequisites in ORFS's makefile. Commit 28e46a5 gives the ORFS sub-make
+``-j1`` at both levels, so each call keeps its stages in order whatever
+``-j`` the outer make has.
+
+Rebuild
+-------
+
+A clean checkout of 28e46a5 with an empty build folder under /var/cache,
+``make -j6 signoff`` at nice 5, beside the ECO's runs and the project's
+checks. The run resumes at the stages already built when it is started
+again, so it can span more than one session. Times are wall clock from the
+flow's own logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Time
+     - Notes
+   * - tile
+     - synthesis
+     - 1 min 10 s
+     -
+   * - tile
+     - floorplan
+     - 55 s
+     -
+   * - tile
+     - placement (global, resizing, detailed)
+     - 7 min 20 s
+     - global placement 3 min 4 s
+   * - tile
+     - clock tree
+     - 1 min 43 s
+     -
+   * - tile
+     - global routing
+     - 3 min 51 s
+     -
+   * - tile
+     - detailed routing
+     - 41 min 32 s
+     - 8 threads
+   * - tile
+     - fill, final report, GDS, views, clock slew runs
+     - 6 min 13 s
+     -
+   * - top
+     - synthesis
+     - 1 min 6 s
+     -
+   * - top
+     - floorplan
+     - 1 min 1 s
+     -
+   * - top
+     - placement
+     - 5 min 46 s
+     - global placement 2 min 34 s
+   * - top
+     - clock tree, with the project's clock stage
+     - 3 min 11 s
+     -
+   * - top
+     - global routing, with its repairs
+     - 8 min 34 s
+     -
+   * - top
+     - detailed routing
+     - TOP_DRT
+     - 8 threads
+
+The rebuild repeats the release so far. The tile's final netlist and DEF
+are byte for byte those of tile_route_3 (its GDS file differs, which was
+not looked into), and its detailed routing ends with 0 violations. The
+top's placed database is byte for byte the release's, and the logs of its
+clock tree and global routing stages differ from the release's only in run
+times (the clock stage with the same tile delays, port register spreads of
+29.9, 21.0 and 16.3 ps and 139 split buffers).
+
+REBUILD_REST

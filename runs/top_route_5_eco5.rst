@@ -1,0 +1,107 @@
+top_route_5_eco5: release 1.2's functional ECO on the released top
+===================================================================
+
+Commit COMMIT_STAGE (the ECO stage), ``make eco-gds`` on release 1.1's
+final database of top_route_5_eco4 (``build/top/results/6_final.odb``,
+unchanged) with tile_route_3, then fill, final report and GDS on 4
+threads. The RTL change and the bench change are the patches in ``eco/``.
+
+Why
+---
+
+A READ_COUNTS answered ABORTED because MBIST was pending or running loaded
+``COUNTS`` and ``FREE`` from the core's previous answer, and one that a
+core reset ended ABORTED could load them from the core's answer just before
+the reset, while the Interface specification says that ABORTED means the
+command was not carried out. The patch ``eco/rtl_counts_aborted.patch``
+moves the load of both registers from the cycle in which the answer is
+taken to the cycle in which the command completes, and only for an answer
+other than ABORTED. The specification now states what each case does
+(Commands), and the bench patch checks it.
+
+The stage
+---------
+
+``flow/eco/cone.py`` compares the patched RTL's synthesis, made by the
+release's own synthesis script, with the netlist of the released database.
+Synthesis of the whole top does not keep the structure of logic that did
+not change, so each register's data input and each clock gate's enable are
+compared by value on 4,096 random words at the registers, ports and macro
+pins, with densities of ones from 1/64 to 63/64. A cone that differs on one
+word is changed. Only one sink changed: the enable of the clock gate
+``_33845_`` of ``u_ahb.counts_value`` and ``u_ahb.free_value``. The data
+inputs of the 32 registers are the same functions as before.
+
+The synthesized cone of that enable holds 27 cells. A net of the cone whose
+value a net of the database also has is taken from the database, once z3
+has proved the two equal as functions of the registers, ports and macro
+pins (the nearest such net to the clock gate first). Eight nets were proved
+and none refuted, which leaves three new cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Place (um)
+   * - ``eco_r12_32831``
+     - NOR2x1 of the two ``command_code`` bits (code is not ABORTED)
+     - 45.41, 29.70
+   * - ``eco_r12_32832``
+     - OR5x1 (answered, acknowledge low, READ_COUNTS, code)
+     - 45.63, 26.73
+   * - ``eco_r12_32833``
+     - AOI21x1 with ``command_start`` and the fabric reset into ``ENA``
+     - 45.47, 31.05
+
+A random-word match alone is not enough. Before the words had mixed
+densities, ``u_ahb.command_start`` matched a net on the east side that is
+almost always 0 on random words, and z3 refutes that pair.
+
+``flow/eco/apply.tcl`` then loads the released database, makes the three
+cells and their nets, moves ``_33845_/ENA`` to the new enable, and removes
+the gates left driving nothing (one, ``_32577_``, the OA21 of the old
+enable). Each new cell starts at the mean of its inputs' drivers and its
+outputs' loads and takes the nearest run of fillers wide enough for it
+(three fillers), and the legaliser runs with every other cell locked. The
+nets whose pins changed are made anew, so that global routing gives them
+new guides, and the nets of the cells within 2 um and one row of a new cell
+lose their wires and keep their guides.
+
+Routing
+-------
+
+Fourteen nets got new guides (280 um of global route) and 168 nets beside
+the new cells lost their wires. The router's first pass over the whole die
+found about 1,000 violations, spread over the die and not only around the
+new cells::
+
+    [INFO DRT-0199]   Number of violations = 1047.
+    Short  M2 114, M3 230;  eolKeepOut M2 132, M3 81;  Metal Spacing M2 137
+
+A plain ``detailed_route`` on the released database routes every net that
+has guides, and every net keeps its guides from global routing, so this
+pass rerouted the whole top. To route the touched nets alone, a second
+attempt took the guides off every other net (34,280 nets) and kept their
+wires. Track assignment then saw 3,750 wires instead of 252,000, but the
+first pass found as many violations (1,225), again over the whole die, and
+the later passes mended few of them: 1,225, 215, 196 and 163 after four
+passes in 1 hour 58 minutes, when it was stopped. That fits violations
+between nets without guides, which the router does not route again, and
+points to the released wiring as the router reads it back rather than to
+the ECO's nets; the released GDS passes sign-off's DRC. Their cause has not
+been found. The committed stage keeps the
+guides, as the release's ECO stages do, and routes again every net that the
+router must mend.
+
+ROUTE_RESULT
+
+Before and after
+----------------
+
+BEFORE_AFTER_TABLE
+
+Checks
+------
+
+CHECKS_PARAGRAPH
