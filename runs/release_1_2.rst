@@ -81,7 +81,7 @@ flow's own logs.
      -
    * - top
      - detailed routing
-     - TOP_DRT
+     - not finished when this record was written
      - 8 threads
 
 The rebuild repeats the release so far. The tile's final netlist and DEF
@@ -92,4 +92,6 @@ clock tree and global routing stages differ from the release's only in run
 times (the clock stage with the same tile delays, port register spreads of
 29.9, 21.0 and 16.3 ps and 139 split buffers).
 
-REBUILD_REST
+The top's detailed routing, its four ECO stages, fill, GDS, the release
+1.2 ECO and the sign-off runs had not finished when this record was
+written.

@@ -1,7 +1,7 @@
 top_route_5_eco5: release 1.2's functional ECO on the released top
 ===================================================================
 
-Commit COMMIT_STAGE (the ECO stage), ``make eco-gds`` on release 1.1's
+Commit 450849d (the ECO stage; 69212be for the router settings), ``make eco-gds`` on release 1.1's
 final database of top_route_5_eco4 (``build/top/results/6_final.odb``,
 unchanged) with tile_route_3, then fill, final report and GDS on 4
 threads. The RTL change and the bench change are the patches in ``eco/``.
@@ -94,14 +94,35 @@ been found. The committed stage keeps the
 guides, as the release's ECO stages do, and routes again every net that the
 router must mend.
 
-ROUTE_RESULT
+A third attempt with every net's guides kept, the committed stage, was
+started on 8 threads.
 
 Before and after
 ----------------
 
-BEFORE_AFTER_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cells (logic, not fillers)
+     - 29,680 final netlist cells
+     - three added, one removed, none resized or moved
+   * - fillers taken out for the new cells
+     - none
+     - three
+   * - nets with new guides, nets cleared beside the new cells
+     - none
+     - 14 and 168
+
+Setup, hold, router violations and route time come with the routed
+database.
 
 Checks
 ------
 
-CHECKS_PARAGRAPH
+The ECO configuration's lock, design and bench checks pass on the patched
+copy (``make eco-function``), and the bench self-test shows the new check
+failing on the frozen RTL and passing on the patched RTL. Nothing else has
+run on the ECO yet.
