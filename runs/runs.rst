@@ -182,6 +182,17 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 4,860 (+0.5)
      - 29,680
+   * - top_route_5_eco5
+     - b52acb0
+     - release 1.1's final database, functional ECO (3 cells added, 1
+       removed, 310 nets routed again), partial sign-off run
+     - +4.6 (sign-off)
+     - 0.0
+     - +1.3 (sign-off, FF)
+     - 0
+     - 0
+     - 4,860 (+0.2)
+     - 29,682
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine

@@ -1,7 +1,7 @@
 top_route_5_eco5: release 1.2's functional ECO on the released top
 ===================================================================
 
-Commit 450849d (the ECO stage; 69212be for the router settings), ``make eco-gds`` on release 1.1's
+Commit 450849d (the ECO stage; b52acb0 for its 8 threads), ``make eco-gds`` on release 1.1's
 final database of top_route_5_eco4 (``build/top/results/6_final.odb``,
 unchanged) with tile_route_3, then fill, final report and GDS on 4
 threads. The RTL change and the bench change are the patches in ``eco/``.
@@ -94,8 +94,12 @@ been found. The committed stage keeps the
 guides, as the release's ECO stages do, and routes again every net that the
 router must mend.
 
-A third attempt with every net's guides kept, the committed stage, was
-started on 8 threads.
+The committed stage keeps every net's guides, as the release's ECO stages
+do. Run on 8 threads, the router took its violations from 1,047 after the
+first pass to 232, 199, 3 and 0, in 1 hour 3 minutes (the same 1,047 as on
+4 threads). Sign-off's frozen check counts 310 nets whose wires differ from
+the released database: the 182 that the stage touched and 128 more that the
+router took up to mend its first pass.
 
 Before and after
 ----------------
@@ -104,25 +108,58 @@ Before and after
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
-   * - cells (logic, not fillers)
-     - 29,680 final netlist cells
-     - three added, one removed, none resized or moved
-   * - fillers taken out for the new cells
-     - none
-     - three
-   * - nets with new guides, nets cleared beside the new cells
-     - none
-     - 14 and 168
+     - top_route_5_eco4 (release 1.1)
+     - top_route_5_eco5
+   * - cells added, removed, resized, moved (sign-off's frozen check)
+     - 
+     - 3, 1 (``_32577_``), 0, 0
+   * - fillers and decaps taken out, put in
+     - 
+     - 3 decaps out for the new cells, 4 fillers in after routing
+   * - nets routed again (frozen check)
+     - 
+     - 310 (14 new guides, 168 cleared, 128 more by the router)
+   * - router violations after each pass
+     - 677, 270, 247, 10, 1, 1, 0 (sizing ECO)
+     - 1,047, 232, 199, 3, 0
+   * - route time
+     - 1 h 13 min, 8 threads
+     - 1 h 3 min, 8 threads
+   * - setup at SS, sign-off
+     - +5.306 ps (``sin_ent1`` paths of ``u_tile4``)
+     - +4.575 ps (``hdr_data[74]`` to ``u_intake.in_header[74]``)
+   * - hold at FF, sign-off
+     - +1.229 ps
+     - +1.277 ps
+   * - flow's final report, setup and hold
+     - +3.2 ps, +1.2 ps
+     - +3.0 ps, +1.3 ps
+   * - cell area, wire length
+     - 4,860.17 um2, 540,840 um
+     - 4,860.39 um2, 540,848 um
 
-Setup, hold, router violations and route time come with the routed
-database.
+The worst setup path moved to a port input at the west edge, far from the
+new cells, whose nets were among those the router took up.
 
 Checks
 ------
 
-The ECO configuration's lock, design and bench checks pass on the patched
-copy (``make eco-function``), and the bench self-test shows the new check
-failing on the frozen RTL and passing on the patched RTL. Nothing else has
-run on the ECO yet.
+Sign-off of the ECO configuration (``signoff/mle_top_eco.toml``: the same
+locked limits, ``files.synth`` the patched synthesis, ``[frozen]`` from the
+released database) was run in part on the ECO database, 14 checks with
+``--only`` on 6 threads in 8 minutes: equiv (the final netlist proved equal
+to the patched synthesis, every register), structure, size, crossings,
+placement, routing, corners, parasitics, slack (96 items in every mode at
+SS, TT and FF), clocks, electrical, sdc, constrained and exceptions pass.
+frozen passed for ports, pins, pin order, outline and clock tree and failed
+on placement for the one removed gate, ``_32577_``, which the configuration
+now names with its reason. The goals of the configuration (cells added at
+most the synthesized cone's 27, nets routed again at most 400) were written
+from these figures and have not been judged by a run yet. The configuration's
+lock, design and bench checks pass on the patched copy.
+
+Not run on the ECO yet: the whole sign-off run (bench, coverage, mutants,
+gatesim, rtl, macros, grid, antenna, power, ir, drc, lvs and the project
+checks levels, goals, faults and record), and with it the new check's run
+on the ECO's final netlist, which gatesim makes. The project's own checks
+on the ECO database are under way: OWN_CHECKS

@@ -15,8 +15,23 @@ gds = "build/eco/results/6_final.gds"
 [frozen]
 start = "build/top/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the ECO adds the new enable logic of the COUNTS and FREE clock gate beside its pins, removes the gate of the old enable that then drives nothing, and takes out the fillers on the sites of the new cells"
+except = ["_32577_"]
+reason = "_32577_, the last gate of the old enable of the COUNTS and FREE clock gate, drives nothing once the new enable drives the gate, and the ECO removes it"
+
+# ECO SIZE
+# The patch's synthesized cone, the changed enable, holds 27 cells. No more
+# may be added, whatever nets of the database the stage can reuse. The stage
+# routes again the nets of the cells it adds (11 for the three left after
+# reuse) and clears those of the cells within 2 um and one row of them (168),
+# and the router's repair of its first pass may touch as many again, so 400
+# nets of the top's 34,300 bound a local change.
+[[goal]]
+figure = "cells_added"
+max = 27
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 # ECO SIZE
 
