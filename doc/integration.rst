@@ -16,9 +16,20 @@ ECO on the routed top), which the release's hand-off run read (record of
 top_route_5_eco4). Every figure of the top was measured on that layout. The
 tile figures are those of tile_route_3, which is signed off.
 
-top_route_5_eco4 has SIGNOFF PASS at both levels and passes the project's
-clock measure and flat timing, but the project's grid-only IR run fails,
-so the block is not closed. The miss that stands is listed at the end.
+Release 1.2, in preparation, is that layout with one functional ECO
+(record of top_route_5_eco5): an ABORTED READ_COUNTS leaves ``COUNTS`` and
+``FREE`` as they were (Interface specification, Commands). It adds three
+cells beside the clock gate of those registers in the register port,
+removes one, and routes 310 nets again. Sign-off's frozen check finds the
+ports, pins, pin order, outline, clock tree and placement of release 1.1
+unchanged apart from the removed gate, so the pin, clock, scan and power
+figures below hold for it except where a figure names the ECO. ``make
+handoff`` now writes the ECO's database.
+
+top_route_5_eco4 has SIGNOFF PASS at both levels and passes every one of
+the project's checks. The project's grid IR run, which had failed at the
+floorplan on estimated loads, now reads the routed top at its workload and
+passes (record of top_grid_ir). What is still open is listed at the end.
 
 Views
 -----
@@ -137,6 +148,11 @@ budgets count from it.
      - 234.0
      - 175.3
      - 142.2
+
+On the ECO's database the same means are 525.1, 397.7 and 325.4 ps for
+``clk``, 210.8, 154.6 and 123.2 ps for ``hclk`` and 117.8, 86.6 and 69.1 ps
+for ``tck`` (its hand-off run, top_route_5_eco5), and its hand-off
+constraints again give sign-off's slack in every mode and corner.
 
 At SS the tiles' clock pins are reached 293.0 to 306.3 ps after ``clk``, and
 the SRAMs 539.7 to 573.4 ps after it. The tiles' clock pins see 12.4 to
@@ -401,17 +417,18 @@ database of top_route_5_eco4, are:
        ``scan_in``, ``scan_out``
      - M5
 
-Misses that stand
------------------
+Open items
+----------
 
 On top_route_5_eco4, the present layout and release 1.1, the sign-off
 command passes at both levels and so do the project's clock measure (no
-clock pin over 60 ps at SS; the worst is 59.7 ps) and flat timing (setup
-+5.3 ps at SS, hold +1.2 ps at FF, the tiles flat). One of the project's
-checks fails: the grid-only IR run at the top floorplan, 2.76% on VSS in
-the die's south-west corner and at the west SRAM stacks on estimated loads,
-against 2.0%. Sign-off's IR run at the workload gives 1.63% on VSS and
-1.66% on VDD.
+clock pin over 60 ps at SS; the worst is 59.7 ps), flat timing (setup
++5.3 ps at SS, hold +1.2 ps at FF, the tiles flat) and the grid IR run
+(1.53% on VDD and 1.51% on VSS against 2.0%, with sign-off's IR check at
+1.66% and 1.63%). Release 1.2's ECO has passed 14 of the sign-off
+command's checks so far and the project's checks (setup +4.6 ps at SS and
+hold +1.3 ps at FF, by sign-off and flat, MBIST after the same 2,579 and
+3,288 ``clk`` cycles); its whole sign-off run is still to come.
 
 The tile's timing views in the hand-off, like those the top was built and
 signed off with, leave out the tile's own on-chip variation and the slow

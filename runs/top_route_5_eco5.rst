@@ -153,13 +153,53 @@ placement, routing, corners, parasitics, slack (96 items in every mode at
 SS, TT and FF), clocks, electrical, sdc, constrained and exceptions pass.
 frozen passed for ports, pins, pin order, outline and clock tree and failed
 on placement for the one removed gate, ``_32577_``, which the configuration
-now names with its reason. The goals of the configuration (cells added at
-most the synthesized cone's 27, nets routed again at most 400) were written
-from these figures and have not been judged by a run yet. The configuration's
+now names with its reason. A second run of lock, design, frozen and goals then
+passed frozen with that exception and the configuration's own goals (3
+cells added against at most 27, the synthesized cone, and 310 nets routed
+again against at most 400); the locked goals on the bench's figures need
+the whole run. The configuration's
 lock, design and bench checks pass on the patched copy.
 
 Not run on the ECO yet: the whole sign-off run (bench, coverage, mutants,
 gatesim, rtl, macros, grid, antenna, power, ir, drc, lvs and the project
 checks levels, goals, faults and record), and with it the new check's run
-on the ECO's final netlist, which gatesim makes. The project's own checks
-on the ECO database are under way: OWN_CHECKS
+on the ECO's final netlist, which gatesim makes. The project's checks on the ECO database (``make eco-checks``, run as its
+targets with the ECO's settings) and ``make handoff`` on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Check
+     - Verdict
+     - Figures
+   * - flat timing, tiles flat
+     - PASS
+     - setup +4.6 ps at SS in func, mbist and capture, +129.4 ps in shift;
+       hold +1.3 ps at FF and +12.4 ps at SS in every mode
+   * - clock measure
+     - PASS
+     - worst clock pin 59.7 ps at SS and 52.5 ps at FF, as before; tile
+       clock pins 293.0 to 306.3 ps at SS, SRAM clock pins 539.1 to 573.1 ps
+   * - utilization
+     - PASS
+     - every region at most 50% full, no cell in the channels
+   * - scan chain trace and wire share
+     - PASS
+     - 16 chains, scan wire 1.74% of the routed wire
+   * - scan shift simulation
+     - PASS
+     - every chain of the ECO's final netlist, 22,512 shift cycles
+   * - MBIST on the final netlist
+     - PASS
+     - done after 2,579 ``clk`` cycles from the register port and 3,288
+       through the TAP; the planted faults give 020 and 100 as expected
+   * - four-state run on the final netlist
+     - PASS
+     - XPROP PASS at 461.4 ns
+   * - hand-off
+     - PASS
+     - HANDOFF PASS in 436 s; the stand-alone constraints give sign-off's
+       slack in every mode and corner
+
+The SLVT share was not measured again; the three new cells are RVT.
