@@ -81,8 +81,12 @@ flow's own logs.
      -
    * - top
      - detailed routing
-     - not finished when this record was written
-     - 8 threads
+     - 2 h 35 min
+     - 8 threads, beside the ECO's routing (the release took 2 h 9 min)
+   * - top
+     - ECO stage (swaps, delay cells, buffers) and its routing
+     - not finished when the session ended
+     - its choice files are byte for byte the release's
 
 The rebuild repeats the release so far. The tile's final netlist and DEF
 are byte for byte those of tile_route_3 (its GDS file differs, which was
@@ -92,6 +96,8 @@ clock tree and global routing stages differ from the release's only in run
 times (the clock stage with the same tile delays, port register spreads of
 29.9, 21.0 and 16.3 ps and 139 split buffers).
 
-The top's detailed routing, its four ECO stages, fill, GDS, the release
-1.2 ECO and the sign-off runs had not finished when this record was
-written.
+The top's detailed routing ends with 0 violations, as the release's did.
+The first ECO stage chose exactly the release's swaps, slew buffers and
+(no) delay cells from it. Its routing, the clock, swap and sizing ECO
+stages, fill, GDS, the release 1.2 ECO and the sign-off runs had not
+finished when the session ended, and the run resumes there.
