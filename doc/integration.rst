@@ -425,8 +425,9 @@ command passes at both levels and so do the project's clock measure (no
 clock pin over 60 ps at SS; the worst is 59.7 ps), flat timing (setup
 +5.3 ps at SS, hold +1.2 ps at FF, the tiles flat) and the grid IR run
 (1.53% on VDD and 1.51% on VSS against 2.0%, with sign-off's IR check at
-1.66% and 1.63%). Release 1.2's ECO has passed 14 of the sign-off
-command's checks so far and the project's checks (setup +4.6 ps at SS and
+1.66% and 1.63%). Release 1.2's ECO has passed every check of the
+sign-off command but coverage, mutants, drc and record in partial runs, and
+the project's checks (setup +4.6 ps at SS and
 hold +1.3 ps at FF, by sign-off and flat, MBIST after the same 2,579 and
 3,288 ``clk`` cycles); its whole sign-off run is still to come.
 

@@ -160,10 +160,15 @@ again against at most 400); the locked goals on the bench's figures need
 the whole run. The configuration's
 lock, design and bench checks pass on the patched copy.
 
-Not run on the ECO yet: the whole sign-off run (bench, coverage, mutants,
-gatesim, rtl, macros, grid, antenna, power, ir, drc, lvs and the project
-checks levels, goals, faults and record), and with it the new check's run
-on the ECO's final netlist, which gatesim makes. The project's checks on the ECO database (``make eco-checks``, run as its
+A third run with ``--only`` (6 minutes on 8 threads) passed bench,
+gatesim, rtl, macros, grid, power (262.93 mW), ir (1.66% on VDD, 1.63% on
+VSS), lvs and levels; antenna is not applicable, as the kit has no antenna
+rules. gatesim runs every bench run on the patched synthesis and on the
+ECO's final netlist from three random starts and from all ones, and
+``+test=resets`` carries the new ABORTED READ_COUNTS sequence in the
+patched bench, so the new check passes on the final netlist. Not run on
+the ECO in this session: coverage, mutants and drc, the record check (no
+row of the ECO in ``runs/signoff.csv`` yet) and a whole run in one piece. The project's checks on the ECO database (``make eco-checks``, run as its
 targets with the ECO's settings) and ``make handoff`` on it:
 
 .. list-table::
