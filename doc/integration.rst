@@ -426,8 +426,7 @@ clock pin over 60 ps at SS; the worst is 59.7 ps), flat timing (setup
 +5.3 ps at SS, hold +1.2 ps at FF, the tiles flat) and the grid IR run
 (1.53% on VDD and 1.51% on VSS against 2.0%, with sign-off's IR check at
 1.66% and 1.63%). Release 1.2's ECO has passed every check of the
-sign-off command but coverage, mutants, drc and record in partial runs, and
-the project's checks (setup +4.6 ps at SS and
+sign-off command but record in partial runs, and the project's checks (setup +4.6 ps at SS and
 hold +1.3 ps at FF, by sign-off and flat, MBIST after the same 2,579 and
 3,288 ``clk`` cycles); its whole sign-off run is still to come.
 
