@@ -29,26 +29,59 @@ bench-selftest:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the release's ECO on the routed
 # top, the sign-off command on the tile, the released top and the ECO, and
-# the project's own checks on both tops. A miss does not stop the rest, so
-# that every figure is made, but the target fails.
+# the project's own checks on both tops. Each check starts once the level it
+# reads is built, so that under -jN the tile's sign-off runs while the top
+# is built, and the top's checks while the ECO is built. A miss does not stop
+# the rest, so that every figure is made, but the target fails and lists it
+# (build/signoff/missed). A build failure stops the target.
 SIGNOFF_OWN_CHECKS := scan-chains-tile scan-chains-top measure-tile measure-top flat-timing measure-cases \
 	scan-sim-tile scan-sim-top scan-sim-cases mbist-netlist xprop-final xprop xprop-selftest mutant-proofs
 
 # The grid IR run takes each instance's power from the top's sign-off run.
 SIGNOFF_AFTER_TOP := top-grid-ir top-grid-ir-cases
 
+SIGNOFF_MISSED := $(BUILD)/signoff/missed
+SIGNOFF_PARTS := signoff-run-tile signoff-own signoff-run-top signoff-after-top signoff-eco-own signoff-run-eco
+
+.PHONY: signoff signoff-parts $(SIGNOFF_PARTS) signoff-tile-built signoff-top-built signoff-eco-built
 signoff:
+	rm -rf $(SIGNOFF_MISSED)
+	mkdir -p $(SIGNOFF_MISSED)
+	$(MAKE) signoff-parts
+	@if [ -n "$$(ls $(SIGNOFF_MISSED))" ]; then echo "sign-off missed: $$(ls $(SIGNOFF_MISSED) | tr '\n' ' ')"; exit 1; fi
+	@echo "sign-off: every run and check passed"
+
+signoff-parts: $(SIGNOFF_PARTS)
+
+# BUILDS, one level after the other
+signoff-tile-built:
 	$(MAKE) tile-gds tile-views tile-clock-slew
+
+signoff-top-built: signoff-tile-built
 	$(MAKE) top-gds top-images top-sram-views
+
+signoff-eco-built: signoff-top-built
 	$(MAKE) eco-gds eco-images
-	status=0; \
-	signoff run signoff/mle_tile.toml --out $(BUILD)/signoff/mle_tile -j 8 || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || status=1; \
-	signoff run signoff/mle_top.toml --out $(BUILD)/signoff/mle_top -j 8 || status=1; \
-	$(MAKE) -k $(SIGNOFF_AFTER_TOP) || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	signoff run signoff/mle_top_eco.toml --out $(BUILD)/signoff/mle_top_eco -j 8 || status=1; \
-	exit $$status
+
+# RUNS AND CHECKS, each after the level that it reads. The ECO's own checks
+# run after the top's, since both use the same make targets.
+signoff-run-tile: signoff-tile-built
+	signoff run signoff/mle_tile.toml --out $(BUILD)/signoff/mle_tile -j 8 || touch $(SIGNOFF_MISSED)/mle_tile
+
+signoff-own: signoff-top-built
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || touch $(SIGNOFF_MISSED)/own_checks
+
+signoff-run-top: signoff-top-built
+	signoff run signoff/mle_top.toml --out $(BUILD)/signoff/mle_top -j 8 || touch $(SIGNOFF_MISSED)/mle_top
+
+signoff-after-top: signoff-run-top
+	$(MAKE) -k $(SIGNOFF_AFTER_TOP) || touch $(SIGNOFF_MISSED)/grid_ir
+
+signoff-eco-own: signoff-eco-built signoff-own
+	$(MAKE) -k eco-checks || touch $(SIGNOFF_MISSED)/eco_checks
+
+signoff-run-eco: signoff-eco-built
+	signoff run signoff/mle_top_eco.toml --out $(BUILD)/signoff/mle_top_eco -j 8 || touch $(SIGNOFF_MISSED)/mle_top_eco
 
 # MUTANT PROOFS
 # The surviving mutants proved equivalent on their units, and one that is

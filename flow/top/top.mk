@@ -55,11 +55,12 @@ TOP_FINISH_INPUTS = flow/top/final_report_pre.tcl flow/top/final_report_post.tcl
 
 # $(1) stamp, $(2) config sections, $(3) files. The stamp is rewritten only
 # when the hash changes, so its time tells make whether the stage is stale.
+# It is hashed into a file of its own writer, since two makes may look at it together.
 define top_stamp
 	@mkdir -p $(TOP_STAMPS)
-	@{ awk '/^# [A-Z ]+$$/ { section = $$0 } section ~ /^# ($(2))$$/' flow/top/config.mk; \
-	   cat $(3); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1) changed"; fi
+	@new=$(1).new.$$$$; { awk '/^# [A-Z ]+$$/ { section = $$0 } section ~ /^# ($(2))$$/' flow/top/config.mk; \
+	   cat $(3); } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "$(1) changed"; fi
 endef
 
 .PHONY: top-force
