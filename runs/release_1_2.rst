@@ -101,3 +101,75 @@ The first ECO stage chose exactly the release's swaps, slew buffers and
 (no) delay cells from it. Its routing, the clock, swap and sizing ECO
 stages, fill, GDS, the release 1.2 ECO and the sign-off runs had not
 finished when the session ended, and the run resumes there.
+
+Second rebuild
+--------------
+
+The machine that held that build folder was replaced, and the folder went
+with it, so the rebuild began again from an empty build folder: a clean
+checkout of 01437ec, then, 53 minutes in, of 790be54, whose ``make
+signoff`` starts each sign-off run once the level that it reads is built.
+The second start found the tile's stages built by the first (content
+stamps) and went on from the tile's clock slew runs. ``make -j6 signoff``
+at nice 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Time
+     - Notes
+   * - tile
+     - synthesis
+     - 1 min 34 s
+     -
+   * - tile
+     - floorplan
+     - 1 min 15 s
+     -
+   * - tile
+     - placement (global, resizing, detailed)
+     - 6 min 10 s
+     - global placement 2 min 34 s
+   * - tile
+     - clock tree
+     - 1 min 40 s
+     -
+   * - tile
+     - global routing
+     - 3 min 38 s
+     -
+   * - tile
+     - detailed routing
+     - 32 min 24 s
+     - 8 threads, beside a CI run
+   * - tile
+     - fill, final report, GDS
+     - 3 min 15 s
+     - views and clock slew runs followed
+   * - tile
+     - sign-off command (``signoff run signoff/mle_tile.toml``)
+     - 10 min 11 s
+     - SIGNOFF PASS (28 checks passed, 6 not applicable), beside the top's
+       synthesis and placement
+   * - top
+     - synthesis
+     - 59 s
+     -
+   * - top
+     - floorplan
+     - 1 min 23 s
+     -
+   * - top
+     - placement
+     - 9 min 20 s
+     - global placement 4 min 49 s
+   * - top
+     - clock tree, with the project's clock stage
+     - 4 min 7 s
+     -
+   * - top
+     - global routing, with its repairs
+     - 8 min 23 s
+     -

@@ -101,6 +101,60 @@ first pass to 232, 199, 3 and 0, in 1 hour 3 minutes (the same 1,047 as on
 the released database: the 182 that the stage touched and 128 more that the
 router took up to mend its first pass.
 
+Cause of the first pass's violations
+------------------------------------
+
+Found after this run, on the rebuilt tile (a clean checkout of 790be54),
+with ``flow/eco/reload_probe.tcl``, which runs the router's first pass over
+a routed database without any change and writes the DEF before and after,
+and ``flow/eco/def_nets_diff.py``, which lists the nets whose routing
+differs. Each probe on 3 threads; the router's pin access took about 6
+minutes before each pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe on the tile's 6_final.odb
+     - Violations after the first pass
+     - Nets changed (of 35,701)
+     - Time of the pass
+   * - as released (``MODE=plain``)
+     - 145, all Metal Spacing on M1 (47) and M2 (98), 115 of them with a
+       clock net
+     - 45, the clock nets under the rule; the rest of the DEF the same
+     - 18 min 13 s
+   * - non-default rules taken off (``MODE=clear``)
+     - 0
+     - 45, the clock nets under the rule, in their taper flags only; the
+       rest of the DEF the same
+     - 9 min 28 s
+   * - rules taken off, wires given back (``MODE=keep``)
+     - 0
+     - 0; the rest of the DEF the same
+     - 9 min 23 s
+
+A scratch variant of the first probe with the fillers taken out (not
+committed) also found 145 violations, so the fillers play no part.
+
+The tile's 45 clock nets of the tree builder carry its non-default rule
+(CTS_NDR_*: default widths, double spacing). Their released wires taper to
+the default rule at the pins (``TAPER`` in the DEF). Read back, the router
+takes the tapered pieces for wires under the rule, finds them closer than
+double spacing to the rails and pins beside them, and its later passes
+route those nets and their neighbours again. The ECO stage routes no
+clock net, so ``flow/eco/apply.tcl`` now takes the rule off every net that
+it does not route, for its detailed route only. The router then writes
+those nets back with every piece under the default rule (``clear``: the
+same shapes, 45 nets differ from the start in their taper flags only). A
+net whose wire kept its shapes (``flow/eco/wire_geometry.tcl``) then gets
+its released wire back, held meanwhile as the net's global wire, and the
+rule is put back (``keep``).
+
+The top's first pass also found shorts and end-of-line violations, which
+the tile did not show. Whether the rule accounts for all of them is seen
+when the stage runs on the rebuilt release, whose record then follows this
+one.
+
 Before and after
 ----------------
 

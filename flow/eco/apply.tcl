@@ -420,6 +420,41 @@ foreach name $renewed {
     }
 }
 
+# CLOCK RULES
+# The clock tree's nets carry its non-default rule (double spacing), and
+# their released wires taper to the default rule at their pins. Read back
+# from a routed database, the router takes those tapered pieces for wires
+# under the rule and finds them too close to the rails and pins beside them
+# on M1 and M2 (145 such on the routed tile, and the kit's rules pass there),
+# so in every ECO it routed those nets and their neighbours again. The stage
+# routes no clock net, so the rule is taken off every net that it does not
+# route, for the detailed route only. The router then writes those nets back
+# with every piece tapered, and a net whose wire has kept its shapes gets
+# its released wire back, held meanwhile as the net's global wire.
+source [file join [file dirname [file normalize [info script]]] wire_geometry.tcl]
+
+set ruled {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$net getName] in $renewed || [$net getName] in $touched} {
+        continue
+    }
+    set wire [$net getWire]
+    set held NULL
+    set geometry {}
+    if {$wire ne "NULL"} {
+        if {[$net getGlobalWire] ne "NULL"} {
+            error "eco: [$net getName] has a global wire already"
+        }
+        set held [odb::dbWire_create $net 1]
+        $held append $wire
+        set geometry [eco_wire_geometry $wire]
+    }
+    lappend ruled [list $net $rule $held $geometry]
+    $net setNonDefaultRule NULL
+}
+puts "eco: non-default rule taken off [llength $ruled] nets for the detailed route"
+
 set report $::env(REPORTS_DIR)/6_eco_drc.rpt
 file delete $report
 utl::teeStringBegin
@@ -443,6 +478,27 @@ if {[file exists $report]} {
 if {$violations} {
     error "eco: $violations routing violations left, see $report"
 }
+
+set kept 0
+set moved_wires {}
+foreach entry $ruled {
+    lassign $entry net rule held geometry
+    $net setNonDefaultRule $rule
+    if {$held eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [eco_wire_geometry $wire] eq $geometry} {
+        odb::dbWire_destroy $wire
+        set wire [odb::dbWire_create $net]
+        $wire append $held
+        incr kept
+    } else {
+        lappend moved_wires [$net getName]
+    }
+    odb::dbWire_destroy $held
+}
+puts "eco: [llength $ruled] nets under a non-default rule: $kept keep their released wires, [llength $moved_wires] routed again ([join $moved_wires {, }])"
 
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} {
@@ -492,6 +548,8 @@ puts $summary "cells_resized $resized"
 puts $summary "cells_moved $moved"
 puts $summary "nets_renewed [llength $renewed]"
 puts $summary "nets_cleared $cleared"
+puts $summary "clock_rule_nets_kept $kept"
+puts $summary "clock_rule_nets_routed [llength $moved_wires]"
 foreach entry $removed {
     puts $summary "removed $entry"
 }

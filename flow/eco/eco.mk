@@ -65,7 +65,7 @@ $(ECO_RESULTS)/6_eco_patch.tcl: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START) $(STAMP_
 # without access point lists that pin for the next, as the release's ECO
 # stages do.
 ECO_PREFIX := eco_r12_
-STAMP_FILES_eco_apply := flow/eco/apply.tcl
+STAMP_FILES_eco_apply := flow/eco/apply.tcl flow/eco/wire_geometry.tcl
 STAMP_TEXT_eco_apply := $(ECO_PREFIX)
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_patch.tcl $(ECO_START) $(STAMP_DIR)/eco_apply.sha
 	cp $(ECO_START) $(ECO_RESULTS)/6_eco_start.odb
