@@ -152,7 +152,9 @@ at nice 5.
      - sign-off command (``signoff run signoff/mle_tile.toml``)
      - 10 min 11 s
      - SIGNOFF PASS (28 checks passed, 6 not applicable), beside the top's
-       synthesis and placement
+       synthesis and placement; setup +1.564 ps at SS, hold +4.577 ps at
+       FF, 213,733 um of wire and 27.36 mW, each equal to the figure that
+       runs/signoff.csv holds for tile_route_3
    * - top
      - synthesis
      - 59 s
@@ -173,3 +175,18 @@ at nice 5.
      - global routing, with its repairs
      - 8 min 23 s
      -
+   * - top
+     - detailed routing
+     - 2 h 36 min 42 s
+     - 8 threads, beside the router probes of the tile (record of
+       top_route_5_eco5) and a CI run; 15,265 violations after the first
+       pass and 0 at the end, as in the release; peak memory 15.8 GB
+   * - top
+     - ECO stage's choice (``flow/top/eco.tcl``)
+     - about 7 min
+     - 122 cells to another flavour, no delay cell, 17 slew buffers: the
+       figures of top_route_5_eco2, whose stage this is
+
+The top's ECO stage was routing (``5_3_eco_apply_1``) when this was
+written; the clock, swap and sizing ECO stages, fill, GDS, the release 1.2
+ECO and the sign-off runs of the top and the ECO follow.

@@ -193,6 +193,17 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 4,860 (+0.2)
      - 29,682
+   * - release_1_2 rebuild, tile
+     - 790be54
+     - tile rebuilt from an empty build folder, whole sign-off run
+       (SIGNOFF PASS), every figure equal to tile_route_3's
+     - +1.6 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0
+     - 5,360
+     - 33,113 synthesized
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
