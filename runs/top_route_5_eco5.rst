@@ -151,9 +151,17 @@ its released wire back, held meanwhile as the net's global wire, and the
 rule is put back (``keep``).
 
 The top's first pass also found shorts and end-of-line violations, which
-the tile did not show. Whether the rule accounts for all of them is seen
-when the stage runs on the rebuilt release, whose record then follows this
-one.
+the tile did not show. The probe in ``MODE=keep`` on the rebuilt top's
+detailed routing (5_2_route.odb of the rebuild at 790be54, 168 nets under
+the rule, 3 threads) stopped before the end of its first pass, 70% through
+the die, on a pin without access point (``[ERROR DRT-1231] Pin
+u_result.fifo_data\[1840\]$_DFFE_PP_/D``), the pin that also stopped the
+first attempt of the release's ECO stage in the same rebuild. Up to there
+it had found 0 violations, where that attempt, with the rule on, had found
+1,034 at the same point of its first pass. Whether the rule accounts for
+every violation at the top is seen when the ECO stage, which routes such a
+pin's net again in its next attempt, runs on the rebuilt release; its
+record then follows this one.
 
 Before and after
 ----------------
