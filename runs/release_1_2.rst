@@ -187,6 +187,9 @@ at nice 5.
      - 122 cells to another flavour, no delay cell, 17 slew buffers: the
        figures of top_route_5_eco2, whose stage this is
 
-The top's ECO stage was routing (``5_3_eco_apply_1``) when this was
-written; the clock, swap and sizing ECO stages, fill, GDS, the release 1.2
-ECO and the sign-off runs of the top and the ECO follow.
+The ECO stage's first routing attempt (``5_3_eco_apply_1``, 24 minutes)
+stopped on a pin without access point
+(``u_result.fifo_data\[1840\]$_DFFE_PP_/D``), which the stage lists for
+its next attempt, as it is written to do; the second attempt was routing
+when this was written. The clock, swap and sizing ECO stages, fill, GDS,
+the release 1.2 ECO and the sign-off runs of the top and the ECO follow.
