@@ -158,10 +158,19 @@ the die, on a pin without access point (``[ERROR DRT-1231] Pin
 u_result.fifo_data\[1840\]$_DFFE_PP_/D``), the pin that also stopped the
 first attempt of the release's ECO stage in the same rebuild. Up to there
 it had found 0 violations, where that attempt, with the rule on, had found
-1,034 at the same point of its first pass. Whether the rule accounts for
-every violation at the top is seen when the ECO stage, which routes such a
-pin's net again in its next attempt, runs on the rebuilt release; its
-record then follows this one.
+1,034 at the same point of its first pass.
+
+The probe was run again with that pin's net (``net9020``) unrouted before
+the pass, as the ECO stage's next attempt does after such a stop (the
+probe's ``ACCESS`` file; ``MODE=keep``, 3 threads, 19 min 8 s for the
+pass). It went through the whole die. The first pass ended with 34
+violations (10 shorts, 15 rechecks, 6 end-of-line keep-outs, 2 cut
+spacings, 1 end-of-line spacing), and every one of them has ``net9020``
+among its sources, the one net that the pass had to route. The DEF after
+the pass differs from the DEF before in that net alone (34,445 nets).
+So the non-default rule accounts for every violation of the top's first
+pass over its released wiring, and what is left is the routing of the nets
+that an ECO gives the router, which its later passes mend.
 
 Before and after
 ----------------

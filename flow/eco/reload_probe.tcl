@@ -7,6 +7,9 @@
 #             "clear": the non-default rules taken off for the pass
 #             "keep":  as clear, and each such net gets its wire back when
 #                      its shapes are unchanged, as flow/eco/apply.tcl does
+#   ACCESS    optional file of pins, one a line, whose nets lose their wires
+#             before the pass, as the ECO stage's next attempt does after
+#             the router stopped on a pin without access point (DRT-1231)
 # openroad -exit -no_init -threads 4 flow/eco/reload_probe.tcl
 # flow/eco/def_nets_diff.py OUT/before.def OUT/after.def then lists the nets
 # whose routing the pass changed.
@@ -19,6 +22,33 @@ if {$mode ni {plain clear keep}} {
 }
 file mkdir $::env(OUT)
 write_def $::env(OUT)/before.def
+
+set unrouted {}
+if {[info exists ::env(ACCESS)] && $::env(ACCESS) ne ""} {
+    set file [open $::env(ACCESS)]
+    foreach pin [split [string trim [read $file]] "\n"] {
+        set pin [string trim $pin]
+        if {$pin eq ""} {
+            continue
+        }
+        if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm_name]} {
+            error "probe: unparsed pin '$pin'"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $mterm_name] eq "NULL"} {
+            error "probe: no pin $pin"
+        }
+        set iterm [$inst findITerm $mterm_name]
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend unrouted [$net getName]
+    }
+    close $file
+}
+puts "probe: [llength $unrouted] nets without their wires ([join $unrouted {, }])"
 
 set ruled {}
 if {$mode ne "plain"} {
