@@ -190,6 +190,54 @@ at nice 5.
 The ECO stage's first routing attempt (``5_3_eco_apply_1``, 24 minutes)
 stopped on a pin without access point
 (``u_result.fifo_data\[1840\]$_DFFE_PP_/D``), which the stage lists for
-its next attempt, as it is written to do; the second attempt was routing
-when this was written. The clock, swap and sizing ECO stages, fill, GDS,
-the release 1.2 ECO and the sign-off runs of the top and the ECO follow.
+its next attempt, as it is written to do. The session ended there, and the
+run was started again at b901e2b in the next one, with the build folder
+intact.
+
+Third start
+-----------
+
+``make -j6 signoff`` in a clean checkout of b901e2b with the second
+rebuild's build folder, at nice 5. It found every stage up to the top's
+detailed routing built and went on from the release's first ECO stage.
+The sign-off runs are not stamped, so the tile's ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Time
+     - Notes
+   * - tile
+     - sign-off command, again
+     - about 10 min
+     - SIGNOFF PASS, 28 checks passed, the same figures
+   * - top
+     - ECO stage, first routing attempt
+     - 18 min
+     - stopped by DRT-1231 on ``u_result.fifo_data\[1840\]$_DFFE_PP_/D``
+       at 70% of its first pass, with 1,034 violations, as in the second
+       rebuild
+   * - top
+     - ECO stage, second attempt
+     - 1 h 59 min
+     - detailed routing 1 h 56 min on 8 threads, peak 16.3 GB; violations
+       after each pass 1,741, 617, 607, 26, 8, 4, 4 and 0; 74,962 filler
+       cells
+   * - top
+     - clock ECO stage
+     - not finished
+     - its choice took about a minute; its routing had 926, 341, 338 and
+       22 violations after its first four passes, about 28 minutes a
+       pass, when the machine was shut down
+
+The machine was replaced with the build folder on it, so the rebuild began
+a third time from an empty build folder.
+
+Fourth start
+------------
+
+``make -j6 signoff`` in a clean checkout of 7c4087b with an empty build
+folder under /var/cache, at nice 5, started at 02:27 UTC. Its stage times
+follow as the stages end.
