@@ -239,5 +239,70 @@ Fourth start
 ------------
 
 ``make -j6 signoff`` in a clean checkout of 7c4087b with an empty build
-folder under /var/cache, at nice 5, started at 02:27 UTC. Its stage times
-follow as the stages end.
+folder under /var/cache, at nice 5, started at 02:27 UTC, beside one CI
+run of the same commit (56 min) during the tile's detailed routing and the
+top's first stages. Times from the flow's own logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Time
+     - Notes
+   * - tile
+     - synthesis
+     - 1 min 36 s
+     -
+   * - tile
+     - floorplan
+     - 1 min 24 s
+     -
+   * - tile
+     - placement (global, resizing, detailed)
+     - 7 min 15 s
+     - global placement 2 min 46 s
+   * - tile
+     - clock tree
+     - 2 min 6 s
+     -
+   * - tile
+     - global routing
+     - 4 min 49 s
+     -
+   * - tile
+     - detailed routing
+     - 39 min 40 s
+     - 8 threads, 0 violations at the end
+   * - tile
+     - fill, final report, GDS, views, clock slew runs
+     - 8 min 16 s
+     - the tile's build took 1 h 5 min in all
+   * - tile
+     - sign-off command (``signoff run signoff/mle_tile.toml``)
+     - about 10 min
+     - SIGNOFF PASS (28 checks passed, 6 not applicable) beside the top's
+       first stages; every figure that runs/signoff.csv holds for
+       tile_route_3 is equal (setup +1.564 ps at SS, hold +4.577 ps at FF,
+       213,733 um of wire, 27.36 mW, 33,113 synthesized cells)
+   * - top
+     - synthesis
+     - 1 min 7 s
+     -
+   * - top
+     - floorplan
+     - 1 min 39 s
+     -
+   * - top
+     - placement
+     - 9 min 33 s
+     - global placement 4 min 54 s
+   * - top
+     - clock tree, with the project's clock stage
+     - 4 min 0 s
+     -
+   * - top
+     - global routing, with its repairs
+     - 8 min 8 s
+     - 21.11% of resources used, no overflow, setup +3.4 ps and hold
+       +7.2 ps by the flow's constraints, as in the release

@@ -204,6 +204,17 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 5,360
      - 33,113 synthesized
+   * - release_1_2 rebuild, tile, again
+     - 7c4087b
+     - tile rebuilt from an empty build folder on a new machine, whole
+       sign-off run (SIGNOFF PASS), every figure equal to tile_route_3's
+     - +1.6 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0
+     - 5,360
+     - 33,113 synthesized
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
