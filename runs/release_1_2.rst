@@ -306,3 +306,23 @@ top's first stages. Times from the flow's own logs.
      - 8 min 8 s
      - 21.11% of resources used, no overflow, setup +3.4 ps and hold
        +7.2 ps by the flow's constraints, as in the release
+   * - top
+     - detailed routing
+     - 2 h 30 min 41 s
+     - 8 threads, beside the end of the CI run for its first 22 minutes;
+       violations after each pass 15,265, 2,573, 1,837, 55, 14, 6 and 0,
+       15,265 and 0 as in the release; peak memory 15.8 GB
+   * - top
+     - ECO stage's choice (``flow/top/eco.tcl``)
+     - about 2 min
+     - 122 cells to another flavour, no delay cell, 17 slew buffers, as in
+       top_route_5_eco2
+   * - top
+     - ECO stage's routing
+     - not finished
+     - started at 06:30 UTC; the work stopped before it could end, and a
+       stage cut off keeps nothing, so the next start begins it again
+
+The rebuild so far repeats the release. Its next start resumes at the
+release's first ECO stage, with about 10 hours of the estimated 14
+still to run.
