@@ -171,6 +171,50 @@ the pass differs from the DEF before in that net alone (34,445 nets).
 So the non-default rule accounts for every violation of the top's first
 pass over its released wiring, and what is left is the routing of the nets
 that an ECO gives the router, which its later passes mend.
+Trial of the stage on the top
+-----------------------------
+
+The committed stage, with the rule taken off, had not run on the top,
+since release 1.1's final database had not yet been rebuilt. It was tried
+on a stand-in start: the fourth rebuild's detailed routing of the top
+(5_2_route.odb at 7c4087b, before the release's four ECO stages), with
+fillers placed and written as a final database by ``flow/eco/standin.tcl``
+(74,957 fillers). Its commands were those of ``flow/eco/eco.mk``, run by
+hand on 4 threads in a scratch folder beside the rebuild: the patched
+synthesis, ``cone.py``, and ``apply.tcl`` up to three times. This is a
+trial of the stage and not a layout of the release.
+
+* ``cone.py`` gave the same patch as on the released database: the enable
+  of ``_33845_``, eight nets proved equal by z3 and none refuted, the same
+  three cells.
+* ``apply.tcl`` placed them where it had on the released database (45.41,
+  29.70; 45.63, 26.73; 45.47, 31.05), removed ``_32577_``, gave 14 nets new
+  guides and took the wires of 168 nets beside the new cells, and took the
+  rule off 168 clock nets.
+* Its first attempt stopped at 70% of the first pass, after 18 minutes, on
+  the pin that also stops the release's first ECO stage on this database
+  (``u_result.fifo_data\[1840\]$_DFFE_PP_/D``), with 698 violations up to
+  there. The second attempt, with that pin's net also cleared (169 nets),
+  routed in 32 min 51 s on 4 threads: 950 violations after the first pass,
+  then 70, 46 and 0; peak memory 14.8 GB. The attempt took 37 min 35 s.
+* All 168 clock nets kept their wires and got the rule back
+  (``clock_rule_nets_kept 168``, ``clock_rule_nets_routed 0``).
+* The DEF of the result differs from the start's in 178 nets of 34,445
+  (``flow/eco/def_nets_diff.py``): 162 of the 183 nets that the stage
+  touched (the other 21 came back the same), the old enable's net, which
+  the stage removed, and 15 more that the router took up to mend its
+  passes (four ``tile_ent0`` bits and ``u_ahb.command_requested`` among
+  them). The touched set was computed again from the result by the
+  stage's own rule (cells within 2 um and one row of a new cell) for this
+  count.
+
+On the released database the stage routed 310 nets again with the rule on
+(182 touched and 128 more; 1,047, 232, 199, 3 and 0 in 1 hour 3 minutes on
+8 threads). With the rule off, the router took up 15 nets beyond those the
+ECO gave it, in 33 minutes on 4 threads. The ECO
+configuration's goal of at most 400 nets routed again stands as derived
+below; the trial's figure is not a sign-off figure.
+
 
 Before and after
 ----------------
