@@ -323,6 +323,61 @@ top's first stages. Times from the flow's own logs.
      - started at 06:30 UTC; the work stopped before it could end, and a
        stage cut off keeps nothing, so the next start begins it again
 
-The rebuild so far repeats the release. Its next start resumes at the
-release's first ECO stage, with about 10 hours of the estimated 14
-still to run.
+Fifth start
+-----------
+
+``make -j6 signoff`` again in the same checkout of 7c4087b with the fourth
+start's build folder, at nice 5, started at 07:35 UTC. It found every
+stage up to the top's detailed routing built. Times from the files'
+dates and the router's own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Time
+     - Notes
+   * - tile
+     - clock slew runs and sign-off command, again (not stamped)
+     - about 16 min, beside the top
+     - SIGNOFF PASS, 28 checks passed, the same figures
+   * - top
+     - ECO stage's choice, again
+     - about 5 min
+     - 122 swaps, no delay cell, 17 slew buffers, the same lists
+   * - top
+     - ECO stage, first routing attempt
+     - 18 min
+     - stopped by DRT-1231 on ``u_result.fifo_data\[1840\]$_DFFE_PP_/D``
+       at 70% of its first pass with 1,034 violations, as in the second
+       and third rebuilds
+   * - top
+     - ECO stage, second attempt
+     - 1 h 35 min
+     - detailed routing 1 h 31 min on 8 threads, peak 16.3 GB, beside a
+       CI run for its first hour and a 4-thread trial of the release 1.2
+       ECO stage (record of top_route_5_eco5); violations after each pass
+       1,741, 617, 607, 26, 8, 4, 4 and 0, as in the second rebuild;
+       74,962 filler cells
+   * - top
+     - clock ECO stage's choice
+     - about 1 min
+     - the same four clock nets over 60 ps at SS as in top_route_5_eco3
+   * - top
+     - clock ECO stage
+     - 1 h 8 min
+     - two drivers moved, two nets routed again on M6 and M7 (150.5 and
+       50.7 um of guides there), 5 nets on new guides and 79 on their
+       guides; detailed routing 1 h 5 min on 8 threads, peak 16.3 GB,
+       926, 341, 338, 22 and 0 violations after its passes
+   * - top
+     - swap-only ECO stage (choice and swaps)
+     - about 2 min
+     - 24 swaps on 22 cells, four tile inputs left short of their
+       allowance and two slew buffers asked for, as in top_route_5_eco3
+   * - top
+     - sizing ECO stage's choice
+     - about 1 min
+     - the seven cells of top_route_5_eco4 on ``sin_ent1[176]``,
+       ``sin_ent1[188]`` and ``hld_valid`` of ``u_tile4``
