@@ -381,3 +381,58 @@ dates and the router's own figures.
      - about 1 min
      - the seven cells of top_route_5_eco4 on ``sin_ent1[176]``,
        ``sin_ent1[188]`` and ``hld_valid`` of ``u_tile4``
+   * - top
+     - sizing ECO stage
+     - 1 h 13 min
+     - 11 nets on new guides; detailed routing 1 h 10 min on 8 threads,
+       peak 15.8 GB, 677, 270, 247, 10, 1, 1 and 0 violations after its
+       passes, as in top_route_5_eco4
+   * - top
+     - fill, final report, GDS and picture
+     - about 5 min
+     - the final report reads +3.21 ps of setup at SS, as in
+       top_route_5_eco4 (+3.2 ps); the top's build ended at 12:04 UTC
+   * - ECO
+     - release 1.2 ECO stage (``flow/eco``: patched synthesis, cone,
+       ``apply.tcl``)
+     - 30 min
+     - one attempt, 28 min 54 s, beside the top's sign-off run and own
+       checks; the same patch, cells and places as top_route_5_eco5; 14
+       nets on new guides, 168 cleared, the rule taken off 167 clock nets,
+       which all kept their wires; detailed routing 25 min 7 s on 8
+       threads, peak 16.5 GB, 911, 66, 39 and 0 violations after its passes
+   * - ECO
+     - fill, final report, GDS and picture
+     - about 5 min
+     - the final report reads +3.21 ps of setup at SS; the ECO's build
+       ended at 12:39 UTC
+   * - top
+     - sign-off command (``signoff run signoff/mle_top.toml``)
+     - 50 min, beside the ECO stage, the ECO's sign-off run and the own
+       checks
+     - SIGNOFF PASS mle_top, 30 checks passed (not applicable: frozen,
+       antenna, rebuilt, faults); each of the 19 figures that runs/signoff.csv
+       holds for release 1.1's top is equal at its rounding: setup +5.306 ps at SS, hold +1.229 ps at FF,
+       262.93 mW, 540,840 um of wire, 4,860.17 um2 of cells, 29,680
+       placed cells, 22,799 synthesized
+
+The DEF of the ECO's final database differs from the rebuilt release's in
+189 nets of 34,462 (``flow/eco/def_nets_diff.py``; 310 on
+top_route_5_eco5): 160 of the 182 nets that the stage touched, the old
+enable's net, which it removed, and 28 more that the router took up to
+mend its passes. Two of those 28 are clock leaf nets without the tree's
+non-default rule (``clknet_2_1__leaf__18726_`` and
+``clknet_2_1__leaf__18727_``), whose wires moved by a few segments near
+(51.7, 37.0) um, 6 um from the new cells; their cells and pins are
+unchanged. The stage holds only the nets under the rule, so it does not
+keep the router off a clock net without it.
+
+The work stopped at about 13:20 UTC, while the ECO's sign-off run
+(``signoff run signoff/mle_top_eco.toml``) and the project's own checks on
+both tops were still running; a run cut off keeps nothing. Every built
+stage is stamped, so the next start in this build folder goes straight to
+those runs. The ECO configuration has no figures in runs/signoff.csv yet,
+so its record check fails until they are recorded (``signoff run
+signoff/mle_top_eco.toml --record``) and committed; then ``make -j6
+signoff`` runs again in a clean checkout of that commit, and the release
+runs follow.
