@@ -215,6 +215,18 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 5,360
      - 33,113 synthesized
+   * - release_1_2 rebuild, top
+     - 7c4087b
+     - top rebuilt from an empty build folder through the release's four
+       ECO stages, whole sign-off run (SIGNOFF PASS), every recorded
+       figure equal to top_route_5_eco4's
+     - +5.3 (sign-off)
+     - 0.0
+     - +1.2 (sign-off, FF)
+     - 0
+     - 0
+     - 4,860
+     - 29,680
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
