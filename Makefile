@@ -34,7 +34,10 @@ bench-selftest:
 # is built, and the top's checks while the ECO is built. A miss does not stop
 # the rest, so that every figure is made, but the target fails and lists it
 # (build/signoff/missed). A build failure stops the target.
-SIGNOFF_OWN_CHECKS := scan-chains-tile scan-chains-top measure-tile measure-top flat-timing measure-cases \
+# The chain definitions are written first, since the shift simulations read
+# them and, under -j, would otherwise start before they are written.
+SIGNOFF_SCAN_CHAINS := scan-chains-tile scan-chains-top
+SIGNOFF_OWN_CHECKS := measure-tile measure-top flat-timing measure-cases \
 	scan-sim-tile scan-sim-top scan-sim-cases mbist-netlist xprop-final xprop xprop-selftest mutant-proofs
 
 # The grid IR run takes each instance's power from the top's sign-off run.
@@ -69,6 +72,7 @@ signoff-run-tile: signoff-tile-built
 	signoff run signoff/mle_tile.toml --out $(BUILD)/signoff/mle_tile -j 8 || touch $(SIGNOFF_MISSED)/mle_tile
 
 signoff-own: signoff-top-built
+	$(MAKE) -k $(SIGNOFF_SCAN_CHAINS) || touch $(SIGNOFF_MISSED)/own_checks
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || touch $(SIGNOFF_MISSED)/own_checks
 
 signoff-run-top: signoff-top-built

@@ -427,6 +427,14 @@ non-default rule (``clknet_2_1__leaf__18726_`` and
 unchanged. The stage holds only the nets under the rule, so it does not
 keep the router off a clock net without it.
 
+Under ``-j`` the top's shift simulation (``scan-sim-top``) started before
+the chain measurement had written the chain definition that it reads, and
+failed (``SCAN FAIL chain definition: No such file``); the two ran side
+by side in one sub-make with nothing to order them. The release runs had
+found the definition already written. The Makefile and ``flow/eco/eco.mk``
+now write the chain definitions in a sub-make of their own before the
+other own checks start; the next start runs them in that order.
+
 The work stopped at about 13:20 UTC, while the ECO's sign-off run
 (``signoff run signoff/mle_top_eco.toml``) and the project's own checks on
 both tops were still running; a run cut off keeps nothing. Every built

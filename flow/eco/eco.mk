@@ -112,5 +112,9 @@ ECO_CHECK_SETTINGS = MEASURE=$(ECO_BUILD)/measure MEASURE_TOP_RESULTS=$(ECO_RESU
 	NETLIST_BUILD=$(CURDIR)/$(ECO_BUILD)/netlist NETLIST_TOP=$(CURDIR)/$(ECO_RESULTS)/6_final.v
 
 .PHONY: eco-checks
+# The chain definitions first, since the shift simulation reads them.
 eco-checks:
-	$(MAKE) -k scan-chains-top measure-top flat-timing scan-sim-top mbist-netlist xprop-final $(ECO_CHECK_SETTINGS)
+	@status=0; \
+	$(MAKE) -k scan-chains-top $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) -k measure-top flat-timing scan-sim-top mbist-netlist xprop-final $(ECO_CHECK_SETTINGS) || status=1; \
+	exit $$status
