@@ -435,7 +435,7 @@ found the definition already written. The Makefile and ``flow/eco/eco.mk``
 now write the chain definitions in a sub-make of their own before the
 other own checks start; the next start runs them in that order.
 
-The work stopped at about 13:20 UTC, while the ECO's sign-off run
+The work stopped at 13:13 UTC, while the ECO's sign-off run
 (``signoff run signoff/mle_top_eco.toml``) and the project's own checks on
 both tops were still running; a run cut off keeps nothing. Every built
 stage is stamped, so the next start in this build folder goes straight to
