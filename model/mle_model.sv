@@ -50,7 +50,6 @@ package mle_model_pkg;
     int      hi_segments;
     longint  seq;                        // headers accepted before the counts were seen
     int      last_id;                    // last APPEND issued before the READ_COUNTS
-    int      lo_count[2];                // entries that no header accepted before the write can unlink
     int      late_unlinks;               // entries up to last_id unlinked by results taken after the counts
     bit [31:0] counts;
     bit [31:0] free;
@@ -596,9 +595,6 @@ package mle_model_pkg;
         c.hi_count[l] = count(l) + pending_in(l, 0) + recent(l, now);
         c.hi_handles += count(l) + pending_in(l, 0);
         c.hi_segments += segments_of(c.hi_count[l]);
-        c.lo_count[l] = count_upto(l, c.last_id) - outstanding();
-        if (c.lo_count[l] < 0)
-          c.lo_count[l] = 0;
       end
       return c;
     endfunction
@@ -655,35 +651,16 @@ package mle_model_pkg;
       return 1;
     endfunction
 
-    // A core reset can end a READ_COUNTS ABORTED after the core has
-    // answered it. COUNTS and FREE then either keep their values or hold
-    // counts taken before the reset, which the lists at the COMMAND write
-    // bound. The check runs at once, since the reset has emptied the lists.
-    function bit aborted_counts(counts_check_t c, bit [31:0] held_counts, bit [31:0] held_free,
+    // A READ_COUNTS that ends ABORTED, for MBIST or a core reset, leaves
+    // COUNTS and FREE as they were before its COMMAND write. That holds
+    // also where the core answered it just before a core reset.
+    function bit aborted_counts(string cause, bit [31:0] held_counts, bit [31:0] held_free,
                                 bit [31:0] counts, bit [31:0] free);
-      int got[2];
-      int lo_handles;
-      int lo_segments;
       if (counts == held_counts && free == held_free)
         return 1;
-      got[0] = counts[8:0];
-      got[1] = counts[24:16];
-      lo_handles = c.lo_count[0] + c.lo_count[1];
-      lo_segments = segments_of(c.lo_count[0]) + segments_of(c.lo_count[1]);
-      for (int l = 0; l < 2; l++)
-        if (got[l] < c.lo_count[l] || got[l] > c.hi_count[l]) begin
-          message = $sformatf("READ_COUNTS ended ABORTED by a core reset loaded COUNTS %h, list %0d allows %0d to %0d",
-                              counts, l, c.lo_count[l], c.hi_count[l]);
-          return 0;
-        end
-      if (counts[15:9] != 0 || counts[31:25] != 0 || free[15:9] != 0 || free[31:21] != 0
-          || free[8:0] < 256 - c.hi_handles || free[8:0] > 256 - lo_handles
-          || free[20:16] < 16 - c.hi_segments || free[20:16] > 16 - lo_segments) begin
-        message = $sformatf("READ_COUNTS ended ABORTED by a core reset loaded COUNTS %h and FREE %h, outside the counts before the reset",
-                            counts, free);
-        return 0;
-      end
-      return 1;
+      message = $sformatf("READ_COUNTS ended ABORTED by %s loaded COUNTS %h and FREE %h, before the command %h and %h",
+                          cause, counts, free, held_counts, held_free);
+      return 0;
     endfunction
 
     // One MBIST_STATUS capture against the clk edge on which the core
