@@ -267,15 +267,17 @@ module mle_ahb (
                 command_answered <= 1'b1;
                 command_code <= reply_code;
                 command_handle <= reply_handle;
-                if (send_op == OP_READ_COUNTS) begin
-                    counts_value <= reply_counts;
-                    free_value <= reply_free;
-                end
             end
 
+            // Counts only from an answer that completes, so an ABORTED
+            // READ_COUNTS leaves them as they were
             if (command_answered & ~command_ack) begin
                 command_answered <= 1'b0;
                 command_done <= 1'b1;
+                if ((send_op == OP_READ_COUNTS) & (command_code != CODE_ABORTED)) begin
+                    counts_value <= reply_counts;
+                    free_value <= reply_free;
+                end
             end
         end
     end
@@ -317,6 +319,9 @@ module mle_ahb (
     // MBIST STATUS
     // MBIST holds the fail mask for a cycle before done rises, so the
     // synchronized mask is settled whenever the synchronized done is high.
+    // Like every synchronizer of a core level on this side, it has no
+    // reset: it follows the core through a fabric reset, so the first
+    // access after hresetn is released reads the core's status.
 
     wire       status_busy;
     wire       status_done;
@@ -327,7 +332,7 @@ module mle_ahb (
         .WIDTH(12)
     ) u_sync_mbist_status (
         .clk(hclk),
-        .rst_n(hrst_n),
+        .rst_n(1'b1),
         .d({mbist_fail_mask, mbist_fail, mbist_done, mbist_busy}),
         .q({status_mask, status_fail, status_done, status_busy})
     );
@@ -410,7 +415,7 @@ module mle_ahb (
         .WIDTH(1)
     ) u_sync_command_ack (
         .clk(hclk),
-        .rst_n(hrst_n),
+        .rst_n(1'b1),
         .d(command_ack_core),
         .q(command_ack)
     );
@@ -433,7 +438,7 @@ module mle_ahb (
         .WIDTH(1)
     ) u_sync_mbist_ack (
         .clk(hclk),
-        .rst_n(hrst_n),
+        .rst_n(1'b1),
         .d(mbist_ack_core),
         .q(mbist_ack)
     );
