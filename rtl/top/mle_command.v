@@ -29,6 +29,8 @@ module mle_command (
     input      [3:0]   list_owned,
     input      [3:0]   list_eol_read,
     input      [3:0]   list_ended,
+    input              overflow_reading,
+    input              reading_parity,
     output reg         direct_request,
     output             direct_list,
     input              direct_grant,
@@ -82,8 +84,12 @@ module mle_command (
     // list's last row yet. While only a pass past that row owns it, the
     // append waits for that pass to finish the list. With no owner it is
     // written at the tail by the write-back in a free write cycle, and the
-    // list is closed to reads until then.
-    wire join_pass = open0 | open1;
+    // list is closed to reads until then. An overflow append also joins a
+    // pass past the priority list's end that does not own the overflow list
+    // yet, because that pass has not seen priority appends done since.
+    wire join_closed = cmd_list & overflow_reading;
+    wire join_pass = open0 | open1 | join_closed;
+    wire join_parity = (open0 | open1) ? open1 : reading_parity;
     wire unowned = ~owned0 & ~owned1;
     wire full = (tail[3:0] == 4'd0) & (free_segments == 5'd0);
     wire placing = (state == PLACE);
@@ -112,7 +118,7 @@ module mle_command (
     wire counts_ready = (state == COUNTS) & ((counts_wait & list_owned) == 4'd0);
     wire abort_start = start & (mbist_busy | cmd_op[1]);
     wire no_handle = (state == TAKE_HANDLE) & (free_handles == 9'd0);
-    wire list_full = placing & unowned & full;
+    wire list_full = placing & unowned & ~join_pass & full;
     wire finish_ok = ((state == DIRECT) & direct_written) | ((state == QUEUED) & append_written);
     wire finish_full = list_full | ((state == QUEUED) & append_refused);
     wire finish = counts_ready | abort_start | no_handle | finish_ok | finish_full;
@@ -196,7 +202,7 @@ module mle_command (
             append_handle <= handle;
         end
         if (placing && join_pass) begin
-            append_parity <= open1;
+            append_parity <= join_parity;
         end
         counts_wait <= counts_start ? (list_owned & list_ended) : (counts_wait & list_owned);
     end

@@ -20,6 +20,8 @@ module mle_sched #(
     output reg [3:0]  list_owned,
     output reg [3:0]  list_eol_read,
     output     [3:0]  list_ended,           // the pass that owns this tag has read its last row
+    output            overflow_reading,     // the pass being read is past the priority list's last row
+    output            reading_parity,
 
     input             direct_request,
     input             direct_list,
@@ -82,7 +84,12 @@ module mle_sched #(
     wire direct_owned = list_owned[{1'b0, direct_list}] | list_owned[{1'b1, direct_list}];
     wire append_hold = eol_last_cycle & queued_valid & (queued_parity == eol_parity) & (queued_list == eol_list);
 
-    assign direct_grant = direct_request & ~direct_owned;
+    // An overflow append must not be written straight into the list while
+    // the pass is past the priority list's end. It joins that pass instead,
+    // and the grant is refused for a request raised just before.
+    wire direct_closed = direct_list & overflow_reading;
+
+    assign direct_grant = direct_request & ~direct_owned & ~direct_closed;
 
     wire hold = append_hold | direct_grant;
 
@@ -345,6 +352,8 @@ module mle_sched #(
     // STATUS
 
     assign list_ended = reading ? {~parity, ~parity, parity, parity} : 4'b1111;
+    assign overflow_reading = reading & current_list;
+    assign reading_parity = parity;
 
     assign idle = ~reading & ~launch & ~pass_ended & (list_owned == 4'd0) & (blocked == 2'd0) & (room == RESULT_DEPTH);
 

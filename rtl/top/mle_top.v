@@ -189,6 +189,8 @@ module mle_top #(
     wire [3:0]   list_owned;
     wire [3:0]   list_eol_read;
     wire [3:0]   list_ended;
+    wire         overflow_reading;
+    wire         reading_parity;
 
     wire         handle_take;
     wire [7:0]   handle_take_id;
@@ -313,6 +315,8 @@ module mle_top #(
         .list_owned       (list_owned),
         .list_eol_read    (list_eol_read),
         .list_ended       (list_ended),
+        .overflow_reading (overflow_reading),
+        .reading_parity   (reading_parity),
         .direct_request   (direct_request),
         .direct_list      (direct_list),
         .direct_grant     (direct_grant),
@@ -588,6 +592,8 @@ module mle_top #(
         .list_owned     (list_owned),
         .list_eol_read  (list_eol_read),
         .list_ended     (list_ended),
+        .overflow_reading (overflow_reading),
+        .reading_parity (reading_parity),
         .direct_request (direct_request),
         .direct_list    (direct_list),
         .direct_grant   (direct_grant),
