@@ -7,9 +7,14 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
-# The kit's SRAM views are typical only, so they get twice the derate.
+# The kit's SRAM views are typical only, so they get twice the derate, on
+# their delays and on their setup and hold checks. For a check, OpenSTA
+# applies the late factor to setup and the early factor to hold, so both
+# lengthen the check.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # CLOCK SLEW
 # The kit's clock pins are held to 60 ps at typical, and the tree is built to
