@@ -10,16 +10,11 @@ export TMPDIR := /tmp
 all: tile-place top-place
 
 # CONTINUOUS INTEGRATION
-ci: function eco-function bench-selftest tile-ci top-ci-placed xprop xprop-selftest
+ci: function bench-selftest tile-ci top-ci-placed xprop xprop-selftest
 
 function:
 	signoff run signoff/mle_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile_function -j 4
 	signoff run signoff/mle_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function -j 8
-
-# The ECO's configuration on the patched copy of the RTL and bench
-.PHONY: eco-function
-eco-function: eco-src
-	signoff run signoff/mle_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco_function -j 8
 
 # Each check of the top-level bench fails on its bad input, an RTL patch
 .PHONY: bench-selftest
@@ -27,13 +22,12 @@ bench-selftest:
 	BENCH_SELFTEST_BUILD=$(CURDIR)/$(BUILD)/bench_selftest sh tests/bench/selftest.sh
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, the release's ECO on the routed
-# top, the sign-off command on the tile, the released top and the ECO, and
-# the project's own checks on both tops. Each check starts once the level it
-# reads is built, so that under -jN the tile's sign-off runs while the top
-# is built, and the top's checks while the ECO is built. A miss does not stop
-# the rest, so that every figure is made, but the target fails and lists it
-# (build/signoff/missed). A build failure stops the target.
+# Both levels from a clean checkout to GDS, the sign-off command on each
+# and the project's own checks. Each check starts once the level it reads
+# is built, so that under -jN the tile's sign-off runs while the top is
+# built. A miss does not stop the rest, so that every figure is made, but
+# the target fails and lists it (build/signoff/missed). A build failure
+# stops the target.
 # The chain definitions are written first, since the shift simulations read
 # them and, under -j, would otherwise start before they are written.
 SIGNOFF_SCAN_CHAINS := scan-chains-tile scan-chains-top
@@ -44,9 +38,9 @@ SIGNOFF_OWN_CHECKS := measure-tile measure-top flat-timing measure-cases \
 SIGNOFF_AFTER_TOP := top-grid-ir top-grid-ir-cases
 
 SIGNOFF_MISSED := $(BUILD)/signoff/missed
-SIGNOFF_PARTS := signoff-run-tile signoff-own signoff-run-top signoff-after-top signoff-eco-own signoff-run-eco
+SIGNOFF_PARTS := signoff-run-tile signoff-own signoff-run-top signoff-after-top
 
-.PHONY: signoff signoff-parts $(SIGNOFF_PARTS) signoff-tile-built signoff-top-built signoff-eco-built
+.PHONY: signoff signoff-parts $(SIGNOFF_PARTS) signoff-tile-built signoff-top-built
 signoff:
 	rm -rf $(SIGNOFF_MISSED)
 	mkdir -p $(SIGNOFF_MISSED)
@@ -63,11 +57,7 @@ signoff-tile-built:
 signoff-top-built: signoff-tile-built
 	$(MAKE) top-gds top-images top-sram-views
 
-signoff-eco-built: signoff-top-built
-	$(MAKE) eco-gds eco-images
-
-# RUNS AND CHECKS, each after the level that it reads. The ECO's own checks
-# run after the top's, since both use the same make targets.
+# RUNS AND CHECKS, each after the level that it reads
 signoff-run-tile: signoff-tile-built
 	signoff run signoff/mle_tile.toml --out $(BUILD)/signoff/mle_tile -j 8 || touch $(SIGNOFF_MISSED)/mle_tile
 
@@ -80,12 +70,6 @@ signoff-run-top: signoff-top-built
 
 signoff-after-top: signoff-run-top
 	$(MAKE) -k $(SIGNOFF_AFTER_TOP) || touch $(SIGNOFF_MISSED)/grid_ir
-
-signoff-eco-own: signoff-eco-built signoff-own
-	$(MAKE) -k eco-checks || touch $(SIGNOFF_MISSED)/eco_checks
-
-signoff-run-eco: signoff-eco-built
-	signoff run signoff/mle_top_eco.toml --out $(BUILD)/signoff/mle_top_eco -j 8 || touch $(SIGNOFF_MISSED)/mle_top_eco
 
 # MUTANT PROOFS
 # The surviving mutants proved equivalent on their units, and one that is
@@ -107,7 +91,6 @@ model:
 -include scripts/measure.mk
 -include flow/top/grid_ir.mk
 -include flow/handoff/handoff.mk
--include flow/eco/eco.mk
 
 # PLACED TILE VIEWS
 # CI stops the tile at placement, so the top's synthesis and early checks

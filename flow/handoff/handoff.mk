@@ -1,8 +1,7 @@
 include flow/stamp.mk
 
 HANDOFF := build/handoff
-# The top is handed off as release 1.2, the released layout after its ECO
-HANDOFF_TOP_RESULTS ?= build/eco/results
+HANDOFF_TOP_RESULTS ?= build/top/results
 HANDOFF_TILE_RESULTS ?= build/tile/results
 HANDOFF_JOBS ?= 3
 HANDOFF_WORK := $(HANDOFF)/work
