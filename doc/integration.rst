@@ -321,8 +321,8 @@ MBIST
 ~~~~~
 
 MBIST runs March C- on all nine SRAMs at once and can be started from the
-TAP or from the register port. A run starts only once every accepted header
-has its result taken from ``res_``.
+TAP or from the register port. MBIST waits until every result has been
+taken from ``res_`` and the last pass has written back its lists.
 
 From the register port:
 

@@ -142,6 +142,12 @@ little-endian (bit 0 is the least significant).
      - clk, hclk
      - scan chain outputs
 
+The three clocks are asynchronous to each other. The rules on this page hold
+at the frequencies in the table. The ``clk`` period must be at most three
+``hclk`` periods, because with a much slower ``clk`` a command written as soon
+as ``STATUS[0]`` reads 0 after a core reset of the minimum length can stay
+busy until a fabric reset.
+
 Both streams use the usual valid and ready rules. A transfer takes place at
 a rising edge of ``clk`` where valid and ready are both high. Once the sender
 raises valid it must hold valid and its data unchanged until the transfer.
@@ -395,6 +401,13 @@ asserted.
      - WO
      - [0] start; reads as 0
 
+Bits not listed read 0. ``STATUS[2]`` (MBIST busy) is 1 from the start's
+arrival in the core, through the wait for results, until done sets, and
+while a start written to ``MBIST_CONTROL`` is on its way to the core.
+``FREE[20:16]`` is 16 minus the segments of both lists at the core cycle in
+which the counts are taken, each list holding its ``COUNTS`` value divided by
+16, rounded up.
+
 The staging registers reset to 0. Writing them never disturbs a command in
 progress, because a command takes its own copy of the staged entry when
 ``COMMAND`` is written.
@@ -404,15 +417,24 @@ Commands
 
 A write of 1 or 2 to ``COMMAND`` starts a command in the core. ``busy`` is
 set at once and ``done`` is cleared. When the core answers, ``busy`` clears,
-``done`` sets and ``code`` and ``handle`` show the outcome. A command takes
-10 to 15 ``hclk`` cycles when the core answers at once. An APPEND queued to a
-pass is written when that pass's write-back reaches the end of the list, up
-to about 200 core cycles later with a full list, and a READ_COUNTS waits up
-to about 75 core cycles for write-backs in progress, so a command can take
-up to about 85 ``hclk`` cycles. An APPEND to a list whose only owner has
-already read its last row waits for that pass's write-back and is then
-written at the tail. A queued APPEND can get LIST_FULL although the other
-list is about to free a segment. Software polls
+``done`` sets and ``code`` and ``handle`` show the outcome. ``busy`` and
+``done`` never read 1 together, and ``handle`` ([15:8]) is valid only when
+an APPEND ends OK.
+
+The core answers at once when it is idle, with no pass in flight and MBIST not
+busy. The first ``COMMAND_STATUS`` read that then shows done has its data
+phase 8 to 15 ``hclk`` cycles after the data phase of the ``COMMAND`` write.
+An APPEND queued to a pass is written when that pass's write-back reaches the
+end of the list, up to about 200 core cycles later with a full list, and a
+READ_COUNTS waits up to about 75 core cycles for write-backs in progress, so
+while results are being taken a command can take up to about 85 ``hclk``
+cycles. A queued APPEND waits until its pass reads its last row, which waits
+for room in the result FIFO, so an APPEND can stay busy for as long as
+``res_ready`` holds results back, and for up to about 100 ``hclk`` cycles
+after ``res_ready`` rises again while the held-back results drain. An APPEND
+to a list whose only owner has already read its last row waits for that pass's
+write-back and is then written at the tail. A queued APPEND can get LIST_FULL
+although the other list is about to free a segment. Software polls
 ``COMMAND_STATUS`` for ``done``.
 
 .. list-table::
@@ -426,7 +448,7 @@ list is about to free a segment. Software polls
      - done; for APPEND, ``handle`` is the new entry's handle
    * - 1
      - NO_HANDLE
-     - APPEND refused, the handle pool is empty
+     - APPEND refused, no handle is free
    * - 2
      - LIST_FULL
      - APPEND refused, no segment is free for the list's tail
@@ -442,13 +464,13 @@ header whose result has not left on ``res_`` when ``COMMAND`` is written may
 or may not see it, and every header accepted after the first one that sees
 it sees it too.
 
-A READ_COUNTS that ends OK loads ``COUNTS`` and ``FREE`` from the core. The counts are taken
-in one core cycle and follow each list's write-back. An entry unlinked by a
-header can still be counted in ``COUNTS`` and in the free segments until 512
-core cycles after that header's result has left on ``res_``, and an entry
-whose APPEND has not completed is not counted. A list emptied by its
-write-back keeps no segment. ``COUNTS`` and ``FREE`` keep their values until
-the next READ_COUNTS and read 0 after a fabric reset.
+A READ_COUNTS that ends OK loads ``COUNTS`` and ``FREE`` from the core. The
+counts are taken in one core cycle and follow each list's write-back. An entry
+unlinked by a header can still be counted in ``COUNTS`` and in the free
+segments until 512 core cycles after that header's result has left on
+``res_``, and an entry whose APPEND has not completed is not counted. A list
+emptied by its write-back keeps no segment. ``COUNTS`` and ``FREE`` keep their
+values until the next READ_COUNTS and read 0 after a fabric reset.
 
 A write to ``COMMAND`` while ``busy`` is 1, or while the core is in reset,
 gets an ERROR response and is dropped. A value other than 1 or 2 gets an
@@ -495,17 +517,19 @@ MBIST
 
 MBIST runs March C- on all nine macros at once. A write of 1 to
 ``MBIST_CONTROL`` bit 0 or the TAP instruction MBIST_START starts it. A start
-while MBIST is busy is ignored, so starts from both ports at once give one
-run. A write of 0 has no effect. The outcome is readable from both ports.
+is ignored if it reaches the core while a run is busy there, so starts from
+both ports at once give one run. A start written while ``STATUS`` still shows
+busy can arrive after the run has ended and start a second run. A write of 0
+has no effect. The outcome is readable from both ports.
 
-At a start the engine stops accepting headers (``hdr_ready`` low) and
-commands (answered ABORTED). Headers already accepted are still resolved and
-their results delivered, so MBIST waits until every result has been taken
-from ``res_``. The March C- run then takes 10 x 256 + 16 core cycles or less.
-When it ends, ``MBIST done`` is set, ``MBIST fail`` and ``MBIST_RESULT`` give
-the outcome, both lists and the handle pool are empty, and headers are
-accepted again. ``MBIST done`` stays set until the next start or a core
-reset.
+At a start the engine stops accepting headers (``hdr_ready`` low) and commands
+(answered ABORTED). Headers already accepted are still resolved and their
+results delivered. MBIST waits until every result has been taken from ``res_``
+and the last pass has written back its lists. The March C- run then takes
+10 x 256 + 16 core cycles or less. When it ends, ``MBIST done`` is set,
+``MBIST fail`` and ``MBIST_RESULT`` give the outcome, both lists are empty,
+every handle is free, and headers are accepted again. ``MBIST done`` stays set
+until the next start or a core reset.
 
 TAP
 ---
@@ -551,20 +575,28 @@ bypassed.
      - Minimum length
    * - ``rst_n``
      - ``hdr_ready`` and ``res_valid`` fall at once, not at the next edge.
-       Both lists, the handle pool, all batches, passes and results are
-       emptied. Accepted headers that have not been answered get no result.
-       A command in progress ends ABORTED, an MBIST run stops and MBIST done
-       clears. ``STATUS[0]`` reads 1. Writes to ``COMMAND`` and
-       ``MBIST_CONTROL`` get ERROR. The register port and the TAP stay
-       available.
+       Both lists, all batches, passes and results are emptied, and every
+       handle is free. Accepted headers that have not been answered get no
+       result. A command in progress ends ABORTED, an MBIST run stops and
+       MBIST done clears. An MBIST start whose ``MBIST_CONTROL`` write or
+       Update-DR meets a core reset is either lost or runs after the reset,
+       and when it runs, commands after the reset are ABORTED as in any run.
+       ``STATUS[0]`` reads 1. Writes to ``COMMAND`` and ``MBIST_CONTROL``
+       get ERROR. The register port and the TAP stay available.
      - 4 ``clk`` cycles, 2 ``hclk`` cycles and 2 ``tck`` cycles, whichever
        is longest, with all three clocks running (40 ns at the functional
-       rates)
+       rates). With ``tck`` stopped, the minimum is 4 ``clk`` and 2 ``hclk``
+       cycles.
    * - ``hresetn``
-     - The AHB slave returns to idle, the staging registers clear and
-       ``COMMAND_STATUS`` reads 0. A command already passed to the core is
-       carried out whole or not at all, so its entry is in its list
-       complete or not at all. Matching is not disturbed.
+     - The AHB slave returns to idle and the staging registers clear.
+       ``COMMAND_STATUS`` reads 0 until the next ``COMMAND`` write, and the
+       answer of a command cut by the reset is not shown. A command already
+       passed to the core is carried out whole or not at all, so its entry
+       is in its list complete or not at all. A ``COMMAND`` write whose data
+       phase meets the assertion of ``hresetn`` may or may not start its
+       command, and a command that starts is carried out whole. An MBIST
+       start from the register port that has not reached the core may be
+       lost. Matching is not disturbed.
      - 2 ``hclk`` cycles with ``clk`` running
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset and selects IDCODE. An MBIST start
@@ -573,11 +605,11 @@ bypassed.
      - 1 ``tck`` cycle (20 ns)
 
 No port accepts a transfer while the logic behind it is in reset. After
-``rst_n`` is released, ``hdr_ready`` rises within 8 ``clk`` cycles. An
-access in the first ``hclk`` cycle after ``hresetn`` is released is served
-normally. A register access in the first cycles after ``rst_n`` is released
-can still see the core in reset (``STATUS[0]`` at 1) for up to 3 ``hclk``
-cycles.
+``rst_n`` is released, ``hdr_ready`` rises within 8 ``clk`` cycles. A transfer
+whose address phase is sampled at the first ``hclk`` edge after ``hresetn``
+rises is served normally. A register access in the first cycles after
+``rst_n`` is released can still see the core in reset (``STATUS[0]`` at 1) for
+up to 3 ``hclk`` cycles.
 
 Latencies
 ---------
@@ -613,17 +645,17 @@ Performance
 With a full list of 256 live entries, headers offered in every cycle and
 ``res_ready`` held high, the engine resolves 8 x SLOTS headers every 128
 cycles, that is 48 headers at SLOTS = 6 (375 headers per 1000 cycles). A
-shorter list gives passes of fewer rows, limited by the pass latency of
-about 75 cycles.
+shorter list gives passes of fewer rows, but no more than one pass every
+77 cycles or so at SLOTS = 6 and every 97 at SLOTS = 8.
 
 Test
 ----
 
-In scan shift ``test_mode`` and ``scan_en`` are 1 and ``clk`` and ``hclk``
-run at 200 MHz. Both test inputs change only while ``clk`` and ``hclk`` are
-stopped, and the next clock edge follows at least 5 ns later. Chains 0 to 7 pass through the north row of tiles and chains
-8 to 15 through the south row. The chain definitions are delivered with the
-netlist.
+In scan shift ``test_mode`` and ``scan_en`` are 1 and ``clk`` and ``hclk`` run
+at 200 MHz. Both test inputs change only while ``clk`` and ``hclk`` are
+stopped, and the next clock edge follows at least 5 ns later. Chains 0 to 7
+pass through the north row of tiles and chains 8 to 15 through the south row.
+The chain definitions are delivered with the netlist.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0, as in capture, the engine works
 as in functional use and every rule on this page holds, except that
