@@ -462,7 +462,8 @@ selects, live, with the staged offset. The command is done when the entry is
 in the list. A header accepted after the command is done sees the entry. A
 header whose result has not left on ``res_`` when ``COMMAND`` is written may
 or may not see it, and every header accepted after the first one that sees
-it sees it too.
+it sees it too. A header that sees an entry also sees every entry whose
+APPEND was done before that entry's ``COMMAND`` was written, in either list.
 
 A READ_COUNTS that ends OK loads ``COUNTS`` and ``FREE`` from the core. The
 counts are taken in one core cycle and follow each list's write-back. An entry
@@ -493,11 +494,7 @@ before it was written, in each of these cases:
 
 A READ_COUNTS cut short by a fabric reset never loads them, even when the
 core carries it out, so they read 0 from the fabric reset until the next
-READ_COUNTS that ends OK. Revision 1.2 of the block (the register port ECO
-of release 1.2) made an ABORTED READ_COUNTS leave them unchanged. Up to
-release 1.1 one answered ABORTED for MBIST loaded the counts of the core's
-previous answer, and one ended by a core reset could load the counts that
-the core took before the reset.
+READ_COUNTS that ends OK.
 
 Full list and full pool
 ~~~~~~~~~~~~~~~~~~~~~~~

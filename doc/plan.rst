@@ -212,7 +212,11 @@ written (see Protocol models).
    already read the last row, the append waits for that write-back to end
    and is decided again. With no owner, the sequencer sends one idle row and
    the append is written at the tail, and the list is closed to passes until
-   the write is done. Either way the append's write takes the first cycle in
+   the write is done. An overflow append is never written at the tail while
+   the pass being read is past the priority list's last row. It is queued to
+   that pass instead, even before the pass owns the overflow list, because
+   the pass has not seen the priority appends done since it read that row,
+   and a header must not see an overflow entry without them. Either way the append's write takes the first cycle in
    which its half has no row write. An append into half 0 writes half 0
    only. The command completes when the entry is in the SRAM.
 #. The priority list grows from segment 0 upwards and the overflow list from
