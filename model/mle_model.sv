@@ -31,6 +31,7 @@ package mle_model_pkg;
     entry_t  entry;
     bit      done;                       // OK seen in COMMAND_STATUS
     realtime done_time;
+    realtime issue_time;                 // ahead of the COMMAND write
   } append_t;
 
   // Bounds taken at the COMMAND write of an APPEND
@@ -306,8 +307,10 @@ package mle_model_pkg;
     endfunction
 
     // Checks one delivered result. Pending appends are taken in order, and
-    // the fewest of them that explain the result are committed, because a
-    // header that sees an append also sees every earlier one.
+    // the fewest of them that explain the result are committed. A header
+    // that sees an append sees every earlier one, because the register port
+    // takes one command at a time, so each earlier APPEND was done before
+    // the later one was written, in either list.
     function bit result(bit [127:0] observed, realtime now);
       accepted_t  a;
       int         forced;
@@ -363,10 +366,47 @@ package mle_model_pkg;
         end
       end
 
-      message = $sformatf("header %0d (match %h source %h length %0d, accepted at %0t) expected %h, got %h%s",
-                          answered_total - 1, a.header.match_bits, a.header.source, a.header.length,
-                          a.accept_time, first_expected, observed, describe(a.header, forced));
+      message = order_broken(a.header, observed);
+      if (message != "")
+        message = $sformatf("header %0d (match %h, accepted at %0t) took %s", answered_total - 1,
+                            a.header.match_bits, a.accept_time, message);
+      else
+        message = $sformatf("header %0d (match %h source %h length %0d, accepted at %0t) expected %h, got %h%s",
+                            answered_total - 1, a.header.match_bits, a.header.source, a.header.length,
+                            a.accept_time, first_expected, observed, describe(a.header, forced));
       return 0;
+    endfunction
+
+    // Names a result that took a pending entry past a matching entry ahead
+    // of it in list order that the header had to see, either one already in
+    // its list or one whose APPEND was done before the taken entry's
+    // COMMAND write. Returns "" for any other wrong result.
+    function string order_broken(header_t h, bit [127:0] observed);
+      foreach (pending[j]) begin
+        entry_t     e = pending[j].entry;
+        bit [127:0] mask = '1;
+        if (!e.handle_known)
+          mask[15:8] = 8'd0;
+        if (entry_matches(e, h) && (observed & mask) == (result_of(e, unlinks(e, h)) & mask))
+          for (int l = 0; l <= int'(e.overflow); l++) begin
+            foreach (lists[l][i])
+              if (entry_matches(lists[l][i], h))
+                return order_text(e, lists[l][i], "already in its list");
+            for (int i = 0; i < j; i++)
+              if (pending[i].entry.overflow == l && pending[i].done && pending[i].done_time <= pending[j].issue_time
+                  && entry_matches(pending[i].entry, h))
+                return order_text(e, pending[i].entry, "done before that entry's COMMAND write");
+          end
+      end
+      return "";
+    endfunction
+
+    static function string order_text(entry_t taken, entry_t skipped, string reason);
+      string text;
+      text = $sformatf("the list %0d entry of APPEND %0d (handle %0d) out of list order, ",
+                       taken.overflow, taken.id, taken.handle);
+      return {text, $sformatf("past the list %0d entry of APPEND %0d (handle %0d), %s, which was live and unseen",
+                              skipped.overflow, skipped.id, skipped.handle, reason)};
     endfunction
 
     // Names the entry that the model expected, for failure messages
@@ -415,6 +455,7 @@ package mle_model_pkg;
       p.entry.handle_known = 0;
       p.done = 0;
       p.done_time = 0;
+      p.issue_time = now;
       for (int l = 0; l < 2; l++) begin
         b.hi_count[l] = count(l) + pending_in(l, 0);
         b.recent_count[l] = recent(l, now);

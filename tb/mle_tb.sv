@@ -969,8 +969,10 @@ module mle_tb;
   endtask
 
   // Core reset at a point between clk edges. The register port is checked
-  // while the core is held.
+  // while the core is held. The COMMAND write of that check waits out the
+  // software gap behind a fabric reset, so the gap is left first.
   task automatic core_reset_pulse(realtime length);
+    command_gap();
     @(posedge clk);
     #(clk_period * 0.37);
     rst_n = 1'b0;
@@ -1254,6 +1256,81 @@ module mle_tb;
       fail($sformatf("MBIST_RESULT %h, expected no failing macro", result));
   endtask
 
+  // Fabric reset of `length` hclk cycles with IDLE on the bus, released
+  // 100 ps after an hclk edge. Two reads follow at once, their address
+  // phases sampled at the first and the second edge after the release.
+  task automatic reads_behind_fabric_reset(int length, bit [11:0] first_addr, bit [11:0] second_addr,
+                                           output bit [31:0] first_data, output bit [31:0] second_data);
+    realtime released;
+    ahb_lock();
+    @(posedge hclk);
+    #(0.1);
+    hresetn = 1'b0;
+    wait_hclk(length);
+    #(0.1);
+    hresetn = 1'b1;
+    released = $realtime;
+    u_ahb.clear();
+    u_ahb.push(1'b0, first_addr);
+    u_ahb.push(1'b0, second_addr);
+    u_ahb.run_prompt();
+    if (u_ahb.ops[0].end_time > released + 4 * hclk_half)
+      fail("first read behind the hresetn release missed the first hclk edge");
+    foreach (u_ahb.ops[i])
+      if (u_ahb.ops[i].error)
+        fail($sformatf("read of %h at hclk edge %0d after the hresetn release got ERROR", u_ahb.ops[i].addr, i + 1));
+    first_data = u_ahb.ops[0].rdata;
+    second_data = u_ahb.ops[1].rdata;
+    ahb_unlock();
+    first_ahb_access();
+    staged_cleared();
+    staged[REG_MATCH_LO] = 32'h5A5A_0F0F;
+  endtask
+
+  function automatic string edge_name(int edge_number);
+    return (edge_number == 1) ? "first" : "second";
+  endfunction
+
+  // MBIST done and its result survive a fabric reset, also in the first two
+  // hclk cycles after the release
+  task automatic mbist_done_through_fabric_reset();
+    bit [31:0] status;
+    bit [31:0] result;
+    bit [31:0] data[2];
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_MBIST_RESULT, result);
+    if (status != 32'h08)
+      fail($sformatf("STATUS %h after MBIST, expected 00000008", status));
+    for (int length = 2; length <= 3; length++) begin
+      bit status_first = length == 2;
+      reads_behind_fabric_reset(length, status_first ? REG_STATUS : REG_MBIST_RESULT,
+                                status_first ? REG_MBIST_RESULT : REG_STATUS, data[0], data[1]);
+      for (int i = 0; i < 2; i++)
+        if ((i == 0) == status_first) begin
+          if (data[i] != status)
+            fail($sformatf("STATUS reads %h at the %s hclk edge after the hresetn release, %h before the reset",
+                           data[i], edge_name(i + 1), status));
+        end
+        else if (data[i] != result) begin
+          fail($sformatf("MBIST_RESULT reads %h at the %s hclk edge after the hresetn release, %h before the reset",
+                         data[i], edge_name(i + 1), result));
+        end
+      expect_reg(REG_STATUS, status);
+      expect_reg(REG_MBIST_RESULT, result);
+    end
+  endtask
+
+  // A run in progress reads busy right behind a fabric reset
+  task automatic mbist_busy_through_fabric_reset();
+    bit [31:0] data[2];
+    reads_behind_fabric_reset(2, REG_STATUS, REG_STATUS, data[0], data[1]);
+    for (int i = 0; i < 2; i++)
+      if (data[i][4:2] != 3'b001)
+        fail($sformatf("STATUS reads %h at the %s hclk edge after the hresetn release, with MBIST running",
+                       data[i], edge_name(i + 1)));
+  endtask
+
   task automatic tap_instructions();
     bit [3:0]  captured;
     bit [63:0] out;
@@ -1432,6 +1509,7 @@ module mle_tb;
     reg_read(REG_STATUS, status);
     if (status[4:2] != 3'b001)
       fail($sformatf("STATUS %h halfway through MBIST", status));
+    mbist_busy_through_fabric_reset();
     core_reset_pulse(40.0);
     reg_read(REG_STATUS, status);
     if (status[4:2] != 0)
@@ -1461,6 +1539,7 @@ module mle_tb;
     tap_instructions();
     mbist_tap(cycles_tap);
     mbist_ahb(cycles_ahb);
+    mbist_done_through_fabric_reset();
     note($sformatf("MBIST took %0d core cycles through the TAP and %0d through the register port",
                    cycles_tap, cycles_ahb));
     $display("FIGURE mbist_cycles_tap %0d", cycles_tap);
@@ -2048,6 +2127,7 @@ module mle_tb;
     drain();
     check_counts();
     append_latency();
+    order_across_lists();
   endtask
 
   // The core answers an APPEND on an idle engine after a fixed number of
@@ -2081,6 +2161,132 @@ module mle_tb;
         longest = cycles;
     end
     note($sformatf("APPEND on an idle engine done after %0d hclk cycles at most", longest));
+  endtask
+
+  // ORDER ACROSS THE LISTS
+
+  // A use-once priority entry and its copy in the overflow list are
+  // appended while a pass waits at its last row for room in the result
+  // FIFO. A header that sees the copy must also see the priority entry, done
+  // before the copy's COMMAND write, and take it first. The model judges
+  // every result against that order.
+  localparam bit [63:0] ORDER_KEY = 64'h7E00_0000_0000_0000;
+
+  // An overflow APPEND that meets a pass past the priority list's end stays
+  // busy until that pass has read its last row, which needs room in the
+  // result FIFO. Results are let through once a command has waited this
+  // many clk cycles, and its done is then awaited with the usual bound.
+  localparam int ORDER_HOLD = 150;
+
+  bit order_waiting = 1'b0;
+  int order_late = 0;                    // APPENDs still busy when the results were let through
+
+  function automatic entry_t order_entry(bit [63:0] match_bits, bit overflow);
+    entry_t e;
+    e.match_bits = match_bits;
+    e.ignore_bits = 0;
+    e.source = 0;
+    e.any_source = 1;
+    e.offset = 0;
+    e.length = 32'hFFFF_FFFF;
+    e.min_free = 0;
+    e.use_once = 0;
+    e.local_managed = 0;
+    e.overflow = overflow;
+    e.buffer = 0;
+    e.tag = 0;
+    e.handle = 0;
+    e.handle_known = 0;
+    e.id = 0;
+    return e;
+  endfunction
+
+  task automatic order_append(entry_t e, output bit [7:0] handle);
+    int code;
+    order_waiting = 1;
+    side_running++;
+    fork
+      begin
+        for (int i = 0; i < ORDER_HOLD && order_waiting; i++)
+          @(posedge clk);
+        if (order_waiting && res_hold) begin
+          res_hold = 0;
+          order_late++;
+        end
+        side_running--;
+      end
+    join_none
+    append(e, code, handle);
+    order_waiting = 0;
+    wait_sides();
+    if (code != CODE_OK)
+      fail($sformatf("APPEND behind a held pass answered %0d", code));
+  endtask
+
+  // One round on lists of persistent entries. res_ready drops `drop` clk
+  // cycles after the first of 96 headers is accepted, and the priority
+  // entry is written `write_at` cycles after it. Where the overflow list is
+  // one row long, the pass that waits for room has not read it yet, so an
+  // overflow entry written straight into the list would reach that pass.
+  task automatic order_round(int priority_entries, int overflow_entries, int drop, int write_at, bit [23:0] tag);
+    entry_t   a;
+    entry_t   b;
+    header_t  h;
+    bit [7:0] handle;
+    longint   seen;
+    longint   first;
+
+    core_reset_pulse(40.0);
+    for (int i = 0; i < priority_entries; i++)
+      append_ok(order_entry(64'h0F00_0000_0000_0000 + 2 * i, 0), handle);
+    for (int i = 0; i < overflow_entries; i++)
+      append_ok(order_entry(64'h0F00_0000_0000_0001 + 2 * i, 1), handle);
+
+    h.match_bits = ORDER_KEY;
+    h.source = 0;
+    h.length = 1;
+    res_hold = drop == 0;
+    seen = accept_count;
+    repeat (96)
+      send(h);
+    wait (accept_count > seen);
+    first = cycle;
+    if (drop > 0) begin
+      wait_clk(drop);
+      res_hold = 1;
+    end
+    while (cycle < first + write_at)
+      @(posedge clk);
+
+    a = order_entry(ORDER_KEY, 0);
+    a.use_once = 1;
+    a.tag = tag;
+    order_append(a, handle);
+    b = a;
+    b.overflow = 1;
+    order_append(b, handle);
+    if (res_hold) begin
+      wait_clk(100);
+      res_hold = 0;
+    end
+    drain();
+
+    // Two more headers on the key take whatever of the pair is left, the
+    // priority entry first
+    send(h);
+    send(h);
+    drain();
+    if (model.live_total() != priority_entries + overflow_entries || model.pending.size() != 0)
+      fail($sformatf("%0d entries live and %0d pending after 98 headers on the key, expected %0d and none",
+                     model.live_total(), model.pending.size(), priority_entries + overflow_entries));
+  endtask
+
+  task automatic order_across_lists();
+    order_round(1, 1, 0, 600, 24'hA0A000);
+    for (int round = 0; round < 8; round++)
+      order_round(1 + round % 4, 1 + round / 4, 1 + 23 * round, 350, 24'hA0A001 + 24'(round));
+    note($sformatf("order across the lists: %0d APPENDs still busy when the results were let through", order_late));
+    core_reset_pulse(40.0);
   endtask
 
   // R4 and R5 on full lists

@@ -42,8 +42,10 @@ module mle_tb_ahb (
   bit        sampled_hreadyout;
   bit        sampled_hresp;
   bit [31:0] sampled_hrdata;
+  realtime   edge_time;
 
   always @(posedge hclk) begin
+    edge_time = $realtime;
     sampled_hready = hready;
     sampled_hreadyout = hreadyout;
     sampled_hresp = hresp;
@@ -110,10 +112,19 @@ module mle_tb_ahb (
   // a task that waits on a clock into every caller, and hundreds of copies
   // of the bus sequence make the bench slow to compile.
   bit run_request = 1'b0;
+  bit prompt = 1'b0;
 
   task automatic run();
     run_request = 1'b1;
     wait (!run_request);
+  endtask
+
+  // Starts the first address phase in the current hclk cycle when called
+  // before the drive point, so that it is sampled at the next edge
+  task automatic run_prompt();
+    prompt = 1'b1;
+    run();
+    prompt = 1'b0;
   endtask
 
   initial begin
@@ -132,13 +143,19 @@ module mle_tb_ahb (
     int dp;
     int dp_cycles;
     bit ready;
+    realtime lead;
     next = 0;
     ap = -1;
     dp = -1;
     dp_cycles = 0;
-    @(posedge hclk);
+    lead = $realtime - edge_time;
+    if (!prompt || lead >= drive_delay - 0.01) begin
+      @(posedge hclk);
+      lead = 0;
+    end
     forever begin
-      #(drive_delay - 0.01);
+      #(drive_delay - 0.01 - lead);
+      lead = 0;
       if (dp >= 0 && ops[dp].write && ops[dp].sel)
         hwdata = ops[dp].wdata;
       else
