@@ -8,6 +8,7 @@
 # to clock nets that drive no register (GlobalRouter::getNetLayerRange), so
 # leaf nets keep the signal layers.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] clock_rules.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -265,6 +266,7 @@ if {[llength $entries]} {
     # stops the stage.
     set report $::env(REPORTS_DIR)/5_4_clock_drc.rpt
     file delete $report
+    set ruled [clock_rules_off clock_eco]
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -verbose 1} message]
     set output [utl::teeStringEnd]
@@ -286,6 +288,7 @@ if {[llength $entries]} {
     if {$violations} {
         error "clock_eco: $violations routing violations left, see $report"
     }
+    clock_rules_back clock_eco $ruled
 }
 
 set violations [check_placement -verbose]

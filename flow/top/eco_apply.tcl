@@ -3,6 +3,7 @@
 # as the router wrote it, then the flow's fill, in place of its fill stage. A
 # swap only changes a cell's threshold-voltage flavour, so no wire changes.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] clock_rules.tcl]
 load_design 5_2_route.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -128,6 +129,7 @@ proc eco_neighbour_nets {locations} {
 proc eco_detailed_route {} {
     set report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
     file delete $report
+    set ruled [clock_rules_off eco_apply]
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -verbose 1} message]
     set output [utl::teeStringEnd]
@@ -152,6 +154,7 @@ proc eco_detailed_route {} {
     if {$violations} {
         error "eco_apply: $violations routing violations left, see $report"
     }
+    clock_rules_back eco_apply $ruled
 }
 
 # Nets whose pins stopped an earlier attempt of this stage

@@ -5,6 +5,7 @@
 # guides and wires. Then detailed routing of the touched nets and the fill
 # again, as in clock_eco.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] clock_rules.tcl]
 load_design 5_5_swap.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -186,6 +187,7 @@ if {[llength $entries]} {
     # Detailed routing, as in clock_eco.tcl
     set report $::env(REPORTS_DIR)/5_6_size_drc.rpt
     file delete $report
+    set ruled [clock_rules_off eco_size_apply]
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -verbose 1} message]
     set output [utl::teeStringEnd]
@@ -207,6 +209,7 @@ if {[llength $entries]} {
     if {$violations} {
         error "eco_size_apply: $violations routing violations left, see $report"
     }
+    clock_rules_back eco_size_apply $ruled
 }
 
 set violations [check_placement -verbose]

@@ -47,10 +47,10 @@ TOP_PLACE_INPUTS = flow/top/global_place_post.tcl flow/top/east_place.tcl flow/t
 	flow/top/legal_checks.tcl
 TOP_CTS_INPUTS = flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/clock_ports.tcl flow/top/clock_check.tcl flow/top/hold_fix.tcl flow/top/clock_split.tcl
 TOP_ROUTE_INPUTS = flow/top/grt_hold.tcl flow/top/hold_fix.tcl flow/top/clock_check.tcl flow/top/clock_split.tcl
-TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_slew.tcl flow/top/eco_apply.tcl
-TOP_CLOCK_ECO_INPUTS = flow/top/clock_eco_select.tcl flow/top/clock_eco.tcl
+TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_slew.tcl flow/top/eco_apply.tcl flow/top/clock_rules.tcl
+TOP_CLOCK_ECO_INPUTS = flow/top/clock_eco_select.tcl flow/top/clock_eco.tcl flow/top/clock_rules.tcl
 TOP_ECO_SWAP_INPUTS = flow/top/eco.tcl flow/top/eco_slew.tcl flow/top/eco_swap.tcl flow/top/eco_swap_apply.tcl
-TOP_ECO_SIZE_INPUTS = flow/top/eco_slew.tcl flow/top/eco_size.tcl flow/top/eco_size_apply.tcl
+TOP_ECO_SIZE_INPUTS = flow/top/eco_slew.tcl flow/top/eco_size.tcl flow/top/eco_size_apply.tcl flow/top/clock_rules.tcl
 TOP_FINISH_INPUTS = flow/top/final_report_pre.tcl flow/top/final_report_post.tcl
 
 # $(1) stamp, $(2) config sections, $(3) files. The stamp is rewritten only
