@@ -9,27 +9,24 @@ note gives what the chip needs to place, clock, reset, test and power it.
 The ports, registers and their behaviour are in the Interface specification,
 and the structure behind the figures is in the Design plan.
 
-Every figure below names the run it comes from. The present layout is
-top_route_5_eco4, release 1.1 (the Design plan, Top clock distribution:
-``clk`` on the south edge, a designed trunk, and a clock ECO and a sizing
-ECO on the routed top), which the release's hand-off run read (record of
-top_route_5_eco4). Every figure of the top was measured on that layout. The
-tile figures are those of tile_route_3, which is signed off.
+Every figure below names the run it comes from. The figures of the top
+were measured on top_route_5_eco4, release 1.1 (the Design plan, Top clock
+distribution: ``clk`` on the south edge, a designed trunk, and a clock ECO
+and a sizing ECO on the routed top), which the release's hand-off run read
+(record of top_route_5_eco4). The tile figures are those of tile_route_3,
+which is signed off. top_route_5_eco4 has SIGNOFF PASS at both levels and
+passes every one of the project's checks.
 
-Release 1.2, in preparation, is that layout with one functional ECO
-(record of top_route_5_eco5): an ABORTED READ_COUNTS leaves ``COUNTS`` and
-``FREE`` as they were (Interface specification, Commands). It adds three
-cells beside the clock gate of those registers in the register port,
-removes one, and routes 310 nets again. Sign-off's frozen check finds the
-ports, pins, pin order, outline, clock tree and placement of release 1.1
-unchanged apart from the removed gate, so the pin, clock, scan and power
-figures below hold for it except where a figure names the ECO. ``make
-handoff`` now writes the ECO's database.
-
-top_route_5_eco4 has SIGNOFF PASS at both levels and passes every one of
-the project's checks. The project's grid IR run, which had failed at the
-floorplan on estimated loads, now reads the routed top at its workload and
-passes (record of top_grid_ir). What is still open is listed at the end.
+The block's RTL and the top's constraints have changed since release 1.1,
+and the next layout, top_route_7, carries the changes. A READ_COUNTS that
+ends ABORTED leaves ``COUNTS`` and ``FREE`` as they were, an overflow APPEND
+made while a pass is between the two lists' ends is never seen by that pass
+(Interface specification, Commands), ``STATUS`` shows the core's MBIST
+status from the first transfer after ``hresetn`` (Interface specification,
+Resets), and the SRAM macros' setup and hold checks are derated by 10%.
+The ports, pins and the figures of this note are release 1.1's until
+top_route_7 is signed off and its hand-off run replaces them. What is still
+open is listed at the end.
 
 Views
 -----
@@ -72,6 +69,13 @@ fails if any view is missing, empty or unread.
    * - scan chains
      - ``mle_top.scandef``, ``mle_top_chains.txt``
      - the chain table, traced through the netlist along the scan DEF
+
+The kit's SRAM views (fakeregfile_128x64 and fakeram_256x64) are
+characterised at 0.7 V and 25 C only, and stand for the slow, typical and
+fast corner alike. Every timing figure of the top that includes SRAM paths,
+and the top's timing models at all three corners, are therefore estimates.
+The constraints derate the SRAMs' delays and their setup and hold checks by
+10%, twice the 5% of the cells, for that reason.
 
 The kit has one set of extraction rules, so the three parasitics files hold
 the same extraction, as sign-off's do. The timing models list VDD and VSS as
@@ -148,11 +152,6 @@ budgets count from it.
      - 234.0
      - 175.3
      - 142.2
-
-On the ECO's database the same means are 525.1, 397.7 and 325.4 ps for
-``clk``, 210.8, 154.6 and 123.2 ps for ``hclk`` and 117.8, 86.6 and 69.1 ps
-for ``tck`` (its hand-off run, top_route_5_eco5), and its hand-off
-constraints again give sign-off's slack in every mode and corner.
 
 At SS the tiles' clock pins are reached 293.0 to 306.3 ps after ``clk``, and
 the SRAMs 539.7 to 573.4 ps after it. The tiles' clock pins see 12.4 to
@@ -420,15 +419,14 @@ database of top_route_5_eco4, are:
 Open items
 ----------
 
-On top_route_5_eco4, the present layout and release 1.1, the sign-off
-command passes at both levels and so do the project's clock measure (no
-clock pin over 60 ps at SS; the worst is 59.7 ps), flat timing (setup
-+5.3 ps at SS, hold +1.2 ps at FF, the tiles flat) and the grid IR run
-(1.53% on VDD and 1.51% on VSS against 2.0%, with sign-off's IR check at
-1.66% and 1.63%). Release 1.2's ECO has passed every check of the
-sign-off command but record in partial runs, and the project's checks (setup +4.6 ps at SS and
-hold +1.3 ps at FF, by sign-off and flat, MBIST after the same 2,579 and
-3,288 ``clk`` cycles); its whole sign-off run is still to come.
+On top_route_5_eco4, release 1.1, the sign-off command passes at both
+levels and so do the project's clock measure (no clock pin over 60 ps at
+SS; the worst is 59.7 ps), flat timing (setup +5.3 ps at SS, hold +1.2 ps
+at FF, the tiles flat, estimates without the derate on the SRAM checks) and
+the grid IR run (1.53% on VDD and 1.51% on VSS against 2.0%, with
+sign-off's IR check at 1.66% and 1.63%). The layout that carries the
+changes since release 1.1, top_route_7, is not yet signed off, and none of
+its figures is in this note.
 
 The tile's timing views in the hand-off, like those the top was built and
 signed off with, leave out the tile's own on-chip variation and the slow
