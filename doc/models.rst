@@ -28,18 +28,21 @@ Running
 
 ``make model`` runs the models that must pass and ``make cex`` the rule
 sets that must fail. Both call ``model/murphi/Makefile``, which writes
-everything to ``build/model``. The generated C is compiled with
-``gcc -O2 -mcx16 -lpthread`` and every checker runs on two threads.
+everything to ``build/model`` or to the folder given as ``BUILD``. The
+generated C is compiled with ``gcc -O2 -mcx16 -lpthread`` and every checker
+runs on two threads.
 
 .. code-block:: sh
 
    make -C model/murphi model
    make -C model/murphi cex
 
-The figures below are from rumur 2025.02.02 on two threads. ``make model``
-takes about 11 minutes and ``make cex`` about one. The message model was
-not changed in this round. A failing run's figures vary a little from run
-to run, because the two threads do not explore in a fixed order.
+The figures below are from rumur 2025.02.02 (Debian package
+2025.02.02-1) with two threads for each checker and two checkers at a time
+on a shared machine. ``make model`` takes about 20 minutes and ``make cex``
+about 6. A failing run's figures, and those of the bounded ``longlist``
+run (39,001 to 62,504 states), vary from run to run, because the two
+threads do not explore in a fixed order.
 
 .. list-table::
    :header-rows: 1
@@ -53,33 +56,38 @@ to run, because the two threads do not explore in a fixed order.
      - 3 handles, 2 segments of 2 entries
      - pass
      - 3,520,464
-     - 148 s
+     - 189 s
    * - ``pipeline``
      - 3 segments of 1 row, 5 handles, latency 3
      - pass
-     - 7,712,728
-     - 212 s
+     - 5,840,150
+     - 214 s
    * - ``longlist``
      - 4 segments, 7 handles, two preloaded lists, depth 18
      - pass
-     - 77,741
-     - 6 s
+     - 62,504
+     - 5 s
    * - ``full``
      - ``pipeline`` with 2 segments, so both lists fill
      - pass
-     - 1,534,350
-     - 43 s
+     - 1,324,834
+     - 39 s
    * - ``counts``
      - ``pipeline`` with 4 handles and READ_COUNTS among the commands
      - pass
-     - 2,380,414
-     - 62 s
+     - 2,096,990
+     - 65 s
    * - ``wait``
-     - ``pipeline`` with 4 handles and every command answered within 10
+     - ``pipeline`` with 4 handles and every command answered within 11
        cycles of PLACE
-     - pass (fails at 9)
-     - 3,367,298
-     - 72 s
+     - pass (fails at 10)
+     - 3,244,698
+     - 87 s
+   * - ``stall``
+     - ``pipeline`` with 4 handles and ``res_ready`` free
+     - pass
+     - 8,623,150
+     - 429 s
    * - ``replay_eol``, ``replay_direct``, ``replay_queue``
      - inputs of the three first-round counterexamples
      - pass
@@ -88,18 +96,24 @@ to run, because the two threads do not explore in a fixed order.
    * - ``cex_hold``
      - ``pipeline`` without the idle read behind a queued append's list end
      - fails in 27 cycles
-     - 1,879,412
-     - 43 s
+     - 1,171,495
+     - 38 s
    * - ``cex_grant``
      - ``pipeline`` with the direct grant left out of the same cycle's flags
      - fails in 9 cycles
-     - 2,467
+     - 3,262
      - under 1 s
    * - ``cex_mask``
      - ``pipeline`` without the half-1 mask past an odd tail
-     - fails in 8 cycles
-     - 403
+     - fails in 7 cycles
+     - 194
      - under 1 s
+   * - ``cex_join``
+     - ``stall`` with overflow appends written straight into the list while
+       a pass is in its overflow window
+     - fails in 30 cycles
+     - 5,678,713
+     - 255 s
 
 Message model
 -------------
@@ -140,13 +154,17 @@ Pipeline model
 One rule firing is one core cycle, with the cycle's inputs as rule
 parameters: a header with its key, a command (an append to either list, or
 READ_COUNTS in the ``counts`` run) and ``res_ready``. Every register is
-computed from the values at the clock edge, as in the RTL. The model holds:
+computed from the values at the clock edge, as in the RTL. ``res_ready`` is
+high in every cycle in which a result waits, except in ``stall`` and
+``cex_join``, where it can stay low for any number of cycles. The model
+holds:
 
 * the sequencer's eight row flags, computed one cycle ahead from the
   ownership bits, written-row counts, tails and blocked bits, in the same
   four cases as ``mle_sched`` (same row, next row, switch to the overflow
-  list, new pass), and its holds for a direct grant and for a queued append
-  behind an end-of-list row;
+  list, new pass), its holds for a direct grant and for a queued append
+  behind an end-of-list row, and the overflow window (``overflow_reading``)
+  from the priority list's last row to the pass's own last row;
 * the write-back's packing into one write per half, the pending append that
   goes out in the first cycle its half has no row write, the end-of-list
   register, the list done pulse and the written-row count of each pass and
@@ -192,6 +210,17 @@ must equal the reference list's length. These checks give order (first
 match in list order, priority before overflow) and visibility (an append
 that completed before a pass reaches the tail is read by it).
 
+A pass takes the end of each list when it reaches that list, so visibility
+alone would let a header see the two lists in a state that never existed.
+The model therefore also checks that a header that sees an entry sees every
+entry whose APPEND was done before that entry's COMMAND was written.
+Commands run one at a time, so these are all earlier appends. The model
+marks the pass being read once an append is done into a list that the pass
+has read past, marks every command written after that, and fails when the
+pass reads an entry of a marked command. The marks are cleared when the
+pass reads its last row. Every header of a pass sees the rows that the pass
+reads, so the check is made at the read and covers the headers' results.
+
 The other checks are:
 
 * a row read while in flight (read by a pass and not yet rewritten by its
@@ -205,7 +234,8 @@ The other checks are:
   of list overwritten while an append is pending, and a command not
   answered within ``WAIT`` cycles of PLACE (``wait`` only);
 * ownership: a row in flight only in an owned list, a queued append held by
-  a pass that owns its list, a direct append only to a list no pass owns,
+  a pass that owns its list (or, for the overflow list, by the pass in its
+  overflow window), a direct append only to a list no pass owns,
   a list started while the pass before last still owns it, and a list done
   by a pass that does not own it;
 * the two lists within the rows, tails equal to the reference list's
@@ -237,7 +267,7 @@ cycles only.
 Rule set
 ~~~~~~~~
 
-Three guards of the RTL are switches in ``pipeline.m``, and ``make cex``
+Four guards of the RTL are switches in ``pipeline.m``, and ``make cex``
 runs the model with each one removed:
 
 * ``APPEND_HOLD``: the sequencer reads nothing in the cycle after an
@@ -252,11 +282,27 @@ runs the model with each one removed:
 * ``MASK_ODD_TAIL``: the sequencer marks half 1 invalid when it reads the
   last row of a list with an odd tail. Without it, the stale half is read as
   a live entry (``cex_mask``).
+* ``OVERFLOW_JOINS``: an overflow append decided while the pass being read
+  is in its overflow window joins that pass, even before the pass owns the
+  overflow list, and is written by its write-back after the packed entries.
+  A direct grant to the overflow list is refused in that window, also for a
+  request raised just before it. Without it, the append is written straight
+  into the overflow list and the waiting pass reads it although it missed a
+  priority append done before the command (``cex_join``).
+
+The ``cex_join`` trace has 4 handles and ``res_ready`` free. P holds y and
+O holds x, both with key 0, and a result waits in the FIFO with
+``res_ready`` low. A pass with two headers with key 0 reads P row 0, where
+one header takes y, and waits before O row 0, its last row, for room in the
+FIFO. Once its write-back of P is done, append A to P goes direct. Append B
+to O is written after A is done, and goes direct because no pass owns O.
+When ``res_ready`` rises, the pass reads O row 0 with x and B and fails,
+because it saw B and not A.
 
 Decisions
 ~~~~~~~~~
 
-The RTL settles two cases that are visible at the ports, and the interface
+The RTL settles three cases that are visible at the ports, and the interface
 specification should state them:
 
 * An append that finds its list owned only by passes that have read its
@@ -267,6 +313,13 @@ specification should state them:
   list, from the packed count and the free count of that cycle. A queued
   append can therefore get ``LIST_FULL`` while the other list's write-back
   is about to free a segment.
+* An overflow append that arrives while a pass is between the priority
+  list's end and its own last row joins that pass, also before the pass has
+  reached the overflow list, so it completes only after that pass's
+  write-back of the overflow list. A pass waits there for
+  room in the result FIFO, so such an append stays busy for as long as
+  ``res_ready`` holds results back. An overflow append that joins this way
+  and needs a segment gets ``LIST_FULL`` only at that write-back.
 
 In the model, results arrive one cycle after the last row leaves a slot,
 so its spine has no spread between slots.
@@ -274,11 +327,13 @@ so its spine has no spread between slots.
 Findings
 --------
 
-The RTL's scheme holds in every run. No write is lost to the per-half port
+The RTL's scheme holds in every run. A header never sees an entry without
+every entry whose APPEND was done before that entry's COMMAND, also with
+``res_ready`` held low (``stall``). No write is lost to the per-half port
 contention, a queued append is always written in the cycle after its list
-end, every command is answered within 10 cycles of reaching PLACE, no
-row is read while in flight or while an append to it is pending, and the
-stale half past an odd tail is never matched. The flags that the sequencer
+end, every command is answered within 11 cycles of reaching PLACE while
+``res_ready`` is high, no row is read while in flight or while an append to
+it is pending, and the stale half past an odd tail is never matched. The flags that the sequencer
 decides on are a cycle old, and no run found a row read on the strength of
 a flag that had moved back.
 
@@ -318,20 +373,22 @@ Append wait at full size
 
 A queued append is written when its pass's write-back reaches the end of
 the list, so its wait grows with the list. In the model the longest wait
-is 10 cycles (``wait`` fails at 9). Its trace is an append that finds the
-list owned by a pass past its last row, waits for that list done, loses
-its direct request to the next pass, which reads the one-row list at once,
-and waits for that pass's list done too.
+with ``res_ready`` high is 11 cycles (``wait`` fails at 10). Its trace is an
+overflow append that finds O owned by a pass past its last row and waits
+for that list done. Its direct request is raised in the cycle in which the
+next pass reads the one-row P, so the grant is refused in that pass's
+overflow window, and the append joins the pass and waits for its list done
+of O too.
 
 At full size the worst case is an append that joins a pass which has just
 read row 0 of a list of 128 rows. The write-back reaches the end of that
 list about 127 + 72 cycles later, so the command takes about 200 core
-cycles (178 ns), or about 85 ``hclk`` cycles with the handshakes. The
-interface specification (Registers, Commands) gives about 75 core cycles
-and 45 ``hclk`` cycles, and must be raised to match. The 60 ``hclk``
-cycles that software leaves after a fabric reset (Latencies) cover a
-command still in the core only up to about 150 ns, so that figure must
-grow too.
+cycles (178 ns), or about 85 ``hclk`` cycles with the handshakes. An
+overflow append that waits for a list done and then joins the next pass in
+its overflow window stays within this figure. That pass reaches its window
+after the list done only if it reads at least 71 priority rows, which
+leaves at most 57 overflow rows of the 128 that the two lists share. The
+interface specification (Registers, Commands) gives the same figures.
 
 Cases worked through
 --------------------
@@ -402,6 +459,16 @@ READ_COUNTS behind a write-back
   and READ_COUNTS written as soon as its result leaves ``res_``. Expect
   ``COUNTS`` without the entry.
 
+Overflow append behind a waiting pass
+  Reached in ``stall`` as "overflow append joins a pass that missed a
+  priority append" and "direct grant refused past the priority list's
+  end". Test: P holds one entry with key 1 and O one entry with key 1. Fill
+  the result FIFO with ``res_ready`` low and send a header with key 0, so
+  its pass reads P and waits before O. Append A with key 0 to P and wait
+  for ``OK``, then append B with key 0 to O. Expect B to stay busy until
+  ``res_ready`` is raised, the header to get no match, and the next header
+  with key 0 to match A.
+
 Each guard of the rule set gives one more test:
 
 * ``cex_hold``: P of 3 use-once entries and O of 1, one header that
@@ -417,6 +484,7 @@ Each guard of the rule set gives one more test:
 * ``cex_mask``: one entry appended to an empty P, followed by a header. The
   SRAM must hold a matching entry in half 1 of P row 0 from earlier
   traffic. Expect no match on that half.
+* ``cex_join``: the test of the overflow append behind a waiting pass.
 
 What is left out
 ----------------
@@ -439,3 +507,9 @@ What is left out
   and fit checks, source IDs and wildcards. A match is key equality.
 * Core reset, MBIST at the pipeline level, the AHB clock crossing and the
   intake skid buffer.
+* Result back-pressure outside ``stall`` and ``cex_join``. With ``res_ready``
+  free, the main configuration had 13.2 million states explored and 1.6
+  million queued after 11 minutes, beyond the time limit, so ``stall`` has
+  4 handles instead of 5. The ``counts``, ``wait`` and drain bounds hold with
+  ``res_ready`` high, and ``wait`` measures the command time while results
+  are being taken.

@@ -6,10 +6,10 @@ RUMUR   ?= rumur
 CC      := gcc
 CFLAGS  ?= -O2 -mcx16
 TIMEOUT ?= 600
-WAIT    ?= 10
+WAIT    ?= 11
 
-RUNS := messages pipeline longlist full counts wait replay_eol replay_direct replay_queue
-CEX  := cex_hold cex_grant cex_mask
+RUNS := messages pipeline longlist full counts wait stall replay_eol replay_direct replay_queue
+CEX  := cex_hold cex_grant cex_mask cex_join
 
 .PHONY: model cex clean
 .SECONDARY:
@@ -17,10 +17,11 @@ model: $(RUNS:%=$(BUILD)/%.pass)
 cex: $(CEX:%=$(BUILD)/%.fail)
 
 # VARIANTS
-# Each run is the pipeline model with other sizes or inputs. Only the main
-# run keeps every cover point, since a variant need not reach them all. The
-# long-list model is explored to a bounded depth. A replay has one input
-# sequence and then stays idle, so it stops in a state that repeats.
+# Each run is the pipeline model with other sizes or inputs. The main run
+# keeps every cover point but those that need a full list or a held result,
+# and a variant keeps only the ones it is for. The long-list model is
+# explored to a bounded depth. A replay has one input sequence and then
+# stays idle, so it stops in a state that repeats.
 NOCOVER := -e '/cover "/d'
 REPLAY  := -e 's/^  KINDS: 2; /  KINDS: 3; /' -e 's/^  NCMD: 4; /  NCMD: 6; /' \
            -e '/cover "/{/replayed/!d}'
@@ -31,7 +32,7 @@ $(BUILD)/%.m: $(SRC)/%.m | $(BUILD)
 $(RUNS:%=$(BUILD)/%.m) $(CEX:%=$(BUILD)/%.m): $(SRC)/Makefile
 
 $(BUILD)/pipeline.m: $(SRC)/pipeline.m | $(BUILD)
-	sed -e '/cover "queued append refused"/d' $< > $@
+	sed -e '/cover "queued append refused"/d' -e '/cover "overflow append joins/d' $< > $@
 
 $(BUILD)/longlist.m: $(SRC)/pipeline.m | $(BUILD)
 	sed -e 's/^  NROW: 3; /  NROW: 4; /' -e 's/^  NHND: 5; /  NHND: 7; /' \
@@ -47,6 +48,12 @@ $(BUILD)/counts.m: $(SRC)/pipeline.m | $(BUILD)
 
 $(BUILD)/wait.m: $(SRC)/pipeline.m | $(BUILD)
 	sed -e 's/^  NHND: 5; /  NHND: 4; /' -e 's/^  WAIT: 0; /  WAIT: $(WAIT); /' $(NOCOVER) $< > $@
+
+# With res_ready free the main sizes run past TIMEOUT, so the held-result
+# runs have one handle fewer.
+$(BUILD)/stall.m: $(SRC)/pipeline.m | $(BUILD)
+	sed -e 's/^  NHND: 5; /  NHND: 4; /' -e 's/^  STALL: false;/  STALL: true; /' \
+	    -e '/cover "/{/priority/!d}' $< > $@
 
 $(BUILD)/replay_eol.m: $(SRC)/pipeline.m | $(BUILD)
 	sed -e 's/^  NROW: 3; /  NROW: 4; /' -e 's/^  NHND: 5; /  NHND: 7; /' \
@@ -67,6 +74,10 @@ $(BUILD)/cex_grant.m: $(SRC)/pipeline.m | $(BUILD)
 
 $(BUILD)/cex_mask.m: $(SRC)/pipeline.m | $(BUILD)
 	sed -e 's/^  MASK_ODD_TAIL: true; /  MASK_ODD_TAIL: false;/' $(NOCOVER) $< > $@
+
+$(BUILD)/cex_join.m: $(SRC)/pipeline.m | $(BUILD)
+	sed -e 's/^  OVERFLOW_JOINS: true; /  OVERFLOW_JOINS: false;/' -e 's/^  NHND: 5; /  NHND: 4; /' \
+	    -e 's/^  STALL: false;/  STALL: true; /' $(NOCOVER) $< > $@
 
 # CHECKERS
 $(BUILD)/longlist.c: RFLAGS = --bound 18

@@ -11,6 +11,7 @@ const
   KINDS: 2;               -- entry kinds: use-once key 0, use-once key 1, persistent key 1
   NCMD: 4;                -- 2 * KINDS, or one more for READ_COUNTS
   SCRIPT: 0;              -- replay of a first-round trace, 0 for free inputs
+  STALL: false;           -- res_ready can be low while a result waits
   P: 0;
   O: 1;
 
@@ -21,6 +22,7 @@ const
   APPEND_HOLD: true;      -- idle read behind an end-of-list row with an append queued to it
   GRANT_BLOCKS: true;     -- a direct grant closes its list in the same cycle's flags
   MASK_ODD_TAIL: true;    -- half 1 past an odd tail is marked invalid at read
+  OVERFLOW_JOINS: true;   -- an overflow append joins the pass past the priority list's end
 
 type
   hnd_t: scalarset(NHND);
@@ -100,6 +102,7 @@ type
       h: hnd_t;
       c: 0..2;            -- 0 live, else consumed by pass parity + 1
       gone: boolean;      -- result had left when READ_COUNTS arrived
+      late: boolean;      -- command written after the pass being read missed an append
     end;
     rd: 0..2;             -- pass parity + 1 of the latest reader
     cur: cnt_t;
@@ -150,7 +153,7 @@ var
   done: record v: boolean; q: par_t; l: list_t; n: cnt_t; app: boolean; refused: boolean; end;
 
   -- COMMAND
-  app: record st: cmd_t; l: list_t; e: entry_t; par: par_t; wait: 0..15; end;
+  app: record st: cmd_t; l: list_t; e: entry_t; par: par_t; wait: 0..15; late: boolean; end;
   dir_req: boolean;
   cwait: tags_t;
 
@@ -167,6 +170,7 @@ var
 
   -- CHECKER STATE
   inflight: array[phys_t] of 0..2;  -- pass parity + 1 of the reader
+  missed: boolean;        -- an append was done into a list the pass being read has passed
   ref: array[list_t] of ref_t;
   quiet: boolean;
   drain: 0..DRAIN;
@@ -246,6 +250,7 @@ begin
   assert ref[l].cur < ref[l].len "entry read that is not in the list";
   assert ref[l].e[ref[l].cur].h = h "entry read out of list order";
   assert ref[l].e[ref[l].cur].c = 0 "consumed entry read again";
+  assert !ref[l].e[ref[l].cur].late "entry seen without an append done before its command";
   ref[l].cur := ref[l].cur + 1;
 end;
 
@@ -299,11 +304,12 @@ begin
   end;
 end;
 
-procedure ref_append(l: list_t; h: hnd_t);
+procedure ref_append(l: list_t; h: hnd_t; late: boolean);
 begin
   ref[l].e[ref[l].len].h := h;
   ref[l].e[ref[l].len].c := 0;
   ref[l].e[ref[l].len].gone := false;
+  ref[l].e[ref[l].len].late := late;
   ref[l].len := ref[l].len + 1;
 end;
 
@@ -500,7 +506,7 @@ begin
     sram[r][p % 2].h := hs[i];
     sram[r][p % 2].kind := ONCE;
     sram[r][p % 2].key := (i = 3 ? 1 : 0);
-    ref_append(l, hs[i]);
+    ref_append(l, hs[i], false);
   end;
   stale(sram[place(P, 1)][1]);
   tail[P] := 3;
@@ -523,6 +529,7 @@ begin
   for r: phys_t do
     inflight[r] := 0;
   end;
+  missed := false;
 
   reading := false;
   parity := 0;
@@ -605,7 +612,7 @@ ruleset hin: 0..2; ain: 0..NCMD; rr: boolean do
 rule "cycle"
   (hin = 0 | nb < 2) &
   (ain = 0 | app.st = AIDLE) &
-  (rr | fn > 0) &
+  (rr | (STALL & (fn > 0 | spine[0].v | spine[1].v))) &
   (!quiet | (hin = 0 & ain = 0 & rr)) &
   (SCRIPT = 0 | script(step) = hin * 100 + ain * 10 + (rr ? 1 : 0)
    | (hin = 0 & ain = 0 & rr & !takes(script(step))))
@@ -654,17 +661,23 @@ var
   cl: list_t;
   open0: boolean;
   open1: boolean;
+  overflow: boolean;
+  closed: boolean;
   join: boolean;
   unowned: boolean;
   full: boolean;
   finish: boolean;
   target: boolean;
   trow: phys_t;
+  landed: boolean;
+  landed_list: list_t;
 
   h: hnd_t;
   arrive: 0..2;
 begin
   -- COMMAND WIRES
+  overflow := reading & cur_list = O;
+  closed := false;
   join := false;
   unowned := false;
   full := false;
@@ -673,7 +686,8 @@ begin
     cl := app.l;
     open0 := owned[0][cl] & !eol_read[0][cl];
     open1 := owned[1][cl] & !eol_read[1][cl];
-    join := open0 | open1;
+    closed := OVERFLOW_JOINS & cl = O & overflow;
+    join := open0 | open1 | closed;
     unowned := !owned[0][cl] & !owned[1][cl];
     full := tail[cl] % 2 = 0 & gap() = 0;
     dl := cl;
@@ -694,7 +708,10 @@ begin
   -- SEQUENCER DECISION
   if reading then here := cur_list; elsif fl.start_o then here := O; else here := P; end;
   grant := false;
-  if dir_req then grant := !owned[0][dl] & !owned[1][dl]; end;
+  if dir_req then
+    grant := !owned[0][dl] & !owned[1][dl] & !(OVERFLOW_JOINS & dl = O & overflow);
+    cover "direct grant refused past the priority list's end" !owned[0][dl] & !owned[1][dl] & dl = O & overflow;
+  end;
   hold := grant;
   if APPEND_HOLD & eol_last & app.st = AQUEUED then
     if app.par = eol_par & app.l = eol_list then hold := true; end;
@@ -900,15 +917,16 @@ begin
     end;
   end;
   if app.st = APLACE then
-    if unowned & full then
+    if unowned & !join & full then
       cover "append refused at the command" true;
       finish := true;
     elsif grant then
       app.st := ADIRECT;
     elsif join then
       app.st := AQUEUED;
-      app.par := (open1 ? 1 : 0);
+      if open0 | open1 then app.par := (open1 ? 1 : 0); else app.par := parity; end;
       cover "append joins a pass while the pass before owns the list" owned[0][cl] & owned[1][cl];
+      cover "overflow append joins a pass that missed a priority append" !open0 & !open1 & missed;
     else
       cover "append waits for the end of a list already read" !unowned;
     end;
@@ -916,6 +934,7 @@ begin
   dir_req := app.st = APLACE & !grant & !join & unowned & !full;
 
   -- LIST DONE
+  landed := false;
   if done.v then
     assert owned[done.q][done.l] "list done by a pass that does not own it";
     owned[done.q][done.l] := false;
@@ -936,8 +955,10 @@ begin
     if done.app then
       assert app.st = AQUEUED & app.l = done.l "queued append written without its command";
       cover "queued append written while the next pass reads" reading & parity != done.q;
-      ref_append(done.l, app.e.h);
+      ref_append(done.l, app.e.h, app.late);
       hfree[app.e.h] := false;
+      landed := true;
+      landed_list := done.l;
       finish := true;
     end;
     if done.refused then
@@ -951,8 +972,10 @@ begin
     assert app.st = ADIRECT "direct append written without its command";
     cover "direct append takes a segment while the other list is owned" is_owned(1 - app.l) & tail[app.l] % 2 = 0;
     tail[app.l] := tail[app.l] + 1;
-    ref_append(app.l, app.e.h);
+    ref_append(app.l, app.e.h, app.late);
     hfree[app.e.h] := false;
+    landed := true;
+    landed_list := app.l;
     blocked[app.l] := false;
     finish := true;
   end;
@@ -1058,6 +1081,24 @@ begin
   end;
   fl := nf;
 
+  -- APPENDS THE PASS MISSED
+  -- An entry done after the pass has read past its list is not seen by
+  -- that pass, so no entry whose command is written later may be seen by
+  -- it either. The marks only concern the pass being read and are cleared
+  -- at its end.
+  if pend then
+    missed := false;
+    for l: list_t do
+      for k: 0..MAXE-1 do
+        if k < ref[l].len then ref[l].e[k].late := false; end;
+      end;
+    end;
+    if app.st = APLACE | app.st = ADIRECT | app.st = AQUEUED then app.late := false; end;
+  end;
+  if landed & reading then
+    if eol_read[parity][landed_list] | (landed_list = P & cur_list = O) then missed := true; end;
+  end;
+
   -- RESULTS REACHING THE FIFO
   arrive := 0;
   for k: 0..1 do
@@ -1140,6 +1181,7 @@ begin
     if !isundefined(h) then
       app.st := APLACE;
       app.wait := 0;
+      app.late := reading & missed;
       app.l := (ain - 1) / KINDS;
       app.e.v := true;
       app.e.stale := false;
@@ -1195,8 +1237,10 @@ invariant "row in flight only in an owned list"
     inflight[r] != 0 -> exists l: list_t do owned[inflight[r] - 1][l] end
   end;
 
-invariant "queued append held by an owner"
-  app.st = AQUEUED -> owned[app.par][app.l];
+invariant "queued append held by its pass"
+  app.st = AQUEUED ->
+    owned[app.par][app.l]
+    | (OVERFLOW_JOINS & app.l = O & reading & cur_list = O & parity = app.par);
 
 invariant "direct append only to a list no pass owns"
   app.st = ADIRECT -> !is_owned(app.l) & blocked[app.l];
