@@ -3,7 +3,12 @@
 # those registers at every corner. The register tree leaves them where its
 # leaves fall (497 to 569 ps at SS in top_route_5's first clock stage), so
 # the early ones get delay stages on a clock net of their own behind their
-# leaf, until every one lies within the target of the mean at SS.
+# leaf, until every one lies within the target of the mean at SS. A late
+# register behind no clock gate moves to the nearby ungated leaf whose
+# output is nearest the mean. Moving late ones to a new buffer two stages
+# up, as is still done behind a gate, left two res_ port registers 114.6 ps
+# late after three rounds in top_route_7's first clock stage, and the later
+# splits of that long new net took them to 165 ps.
 
 # Registers reached from a port through combinational cells, or reaching a
 # port through them, as their clock pins
@@ -111,8 +116,93 @@ proc clock_port_stage {net iterms cell} {
     [[$buffer findITerm Y] getNet] setSigType CLOCK
 }
 
+# Behind a clock gate, seen from the clock pin up to the port
+proc clock_port_gated {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Ungated leaves of the register tree with their output arrival and place
+proc clock_port_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_leaf_*_clk_regs [$inst getName]] || [clock_port_gated [$inst findITerm A]]} {
+            continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        if {$arrival eq ""} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend leaves [list [[$inst findITerm Y] getNet] $arrival $x $y]
+    }
+    return $leaves
+}
+
+# The leaf within reach whose output is nearest the mean, the reach growing
+# until one is found
+proc clock_port_move {iterm leaves mean} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [[$iterm getInst] getLocation] x y
+    foreach reach {40 80 160} {
+        set best ""
+        set best_error 0.0
+        foreach leaf $leaves {
+            lassign $leaf net arrival leaf_x leaf_y
+            if {$net eq [$iterm getNet] || abs($leaf_x - $x) + abs($leaf_y - $y) > $reach * $dbu} {
+                continue
+            }
+            set error [expr {abs($arrival - $mean)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        if {$best ne ""} {
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $best
+            clock_port_prune $old
+            return 1
+        }
+    }
+    return 0
+}
+
+# A clock buffer left driving nothing goes, with its net
+proc clock_port_prune {net} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} {
+            return
+        }
+        set driver [$candidate getInst]
+    }
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        puts "clock_ports: [$driver getName] drives nothing and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+
 set target $::env(CLOCK_PORT_SKEW_TARGET)
 set added 0
+set moved 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     lassign [port_register_spread $port_pins] mean arrivals
@@ -137,7 +227,14 @@ for {set round 0} {$round < 3} {incr round} {
         clock_port_stage [[ord::get_db_block] findNet $net_name] $iterms $::env(CLOCK_PORT_DELAY_CELL)
         incr added
     }
+    set leaves [clock_port_leaves]
     dict for {net_name iterms} $late {
+        if {![clock_port_gated [lindex $iterms 0]]} {
+            foreach iterm $iterms {
+                incr moved [clock_port_move $iterm $leaves $mean]
+            }
+            continue
+        }
         set net [[ord::get_db_block] findNet $net_name]
         for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
             set driver ""
@@ -160,4 +257,11 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 global_connect
-puts "clock_ports: $added delay stages"
+estimate_parasitics -placement
+lassign [port_register_spread $port_pins] mean arrivals
+set worst 0.0
+foreach entry $arrivals {
+    set worst [expr {max($worst, abs([lindex $entry 1] - $mean))}]
+}
+puts [format "clock_ports: %d delay stages, %d registers moved to another leaf, mean %.1f ps, worst %.1f ps from it" \
+    $added $moved $mean $worst]
