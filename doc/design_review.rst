@@ -288,14 +288,15 @@ Each went through the pipeline model again before it was kept.
 Surviving mutants
 -----------------
 
-The mutants check of the sign-off run at the top left four mutants alive, two
-of the full draw and two of the control draw. A survivor is closed when it is
-proved equivalent to the design at the ports of the top, for every input
+The mutants check of the sign-off run at the top leaves four mutants alive,
+0 and 5 of the full draw and 100 and 109 of the control draw. Mutant 7 of the
+full draw is killed only by a check written for it. A survivor is closed when
+it is proved equivalent to the design at the ports of the top, for every input
 sequence that the Interface specification allows, or killed by a testbench
-check. Three are closed and one is still undecided. A proof counts only when
-it closes without a bound, by PDR or by k-induction, and every proof must
-also reach its covers, so that no assumption leaves it nothing to check. In a
-proof on a unit, the original and the mutated copy start from any common
+check. Four of the five are closed and one is still undecided. A proof counts
+only when it closes without a bound, by PDR or by k-induction, and every proof
+must also reach its covers, so that no assumption leaves it nothing to check.
+In a proof on a unit, the original and the mutated copy start from any common
 state and then take the power-on reset.
 
 .. list-table::
@@ -313,6 +314,13 @@ state and then take the power-on reset.
      - undecided
      - None closes. See below.
      - none
+   * - 5 (all)
+     - ``free_here`` ignores the block of a direct append to the list being
+       read (``mle_sched``)
+     - equivalent
+     - PDR on the sequencer with its inputs free, under the list end rule.
+       The rule is proved with the idle row rule on the list pipeline.
+     - 40 s
    * - 7 (all)
      - the handle search's ``settle`` count wraps at zero (``mle_segmap``)
      - killed
@@ -322,34 +330,56 @@ state and then take the power-on reset.
    * - 100 (control)
      - ``command_pending`` is not cleared by ``hrst_n`` (``mle_ahb``)
      - equivalent
-     - PDR on the register port with its fabric reset synchronizer, both
-       clocks free
-     - 575 s
+     - PDR on the register port with its fabric and core reset
+       synchronizers, both clocks free, under the pending acknowledge rule.
+       The rule is proved by PDR on the register port alone.
+     - 1927 s, 45 s
    * - 109 (control)
      - ``append_pending`` lasts one cycle (``mle_writeback``)
      - equivalent
      - PDR on the write-back under the idle row rule. The rule is proved by
        k-induction of depth 3 on the list pipeline, the row control path by
        k-induction of depth 72, and the command hold by PDR.
-     - 9 s, 26 s, 10 s, 1 s
+     - 16 s, 28 s, 12 s, 1 s
 
 The proofs run with ``sh tests/formal/run.sh`` (``FORMAL_BUILD`` names the
-work folder) in about 14 minutes on one thread, covers included. The script
-fails on any proof that ends in a counterexample, gives up, errs or times out.
+work folder) in about 38 minutes on one thread, covers included, of which the
+miter of mutant 100 takes 32. The script fails on any proof that ends in a
+counterexample, gives up, errs or times out.
 It also proves the settle mutant of the segment map, which is not equivalent,
 and requires that proof to end in a counterexample.
 
-Mutant 100 can hold a pending command for one more ``hclk`` edge while
-``hrst_n`` is low, when the synchronized acknowledge is still high. The proof
-takes the register port and the top's fabric reset synchronizer as the unit
-and assumes three rules of the Interface specification. The fabric drives IDLE
-while ``hresetn`` is asserted (Registers), ``hresetn`` is asserted for 2
-``hclk`` cycles at least and the run starts in that reset (Resets), and
-``test_mode`` changes only while ``hresetn`` is asserted (Test). Scan shift is
-outside the proof, since the RTL does not model the chains. Under these rules
-no data phase is open while the two copies differ. The acknowledge
-synchronizer clears at the first edge of the reset and the mutated flop at the
-second, so the copies agree again before the release.
+Mutant 100 keeps a pending command through an ``hclk`` edge of the fabric
+reset while the synchronized acknowledge is high. The acknowledge
+synchronizer has no fabric reset and follows the core, so the copies agree
+only because a pending command never meets a high acknowledge outside the core
+reset. The proof is split in two parts.
+
+* The register port and its mutated copy, each with the top's fabric and core
+  reset synchronizers, agree at every port when the original copy keeps that
+  rule from the first ``hclk`` edge of the run on.
+* The rule holds on the register port with the same synchronizers.
+
+Both parts leave both clocks free and assume these rules of the Interface
+specification.
+
+* The fabric drives IDLE while ``hresetn`` is asserted (Registers).
+* The run starts in both resets, ``hresetn`` is asserted for 2 ``hclk``
+  cycles at least, and ``rst_n`` for 4 ``clk`` and 2 ``hclk`` cycles at least
+  (Resets).
+* The ``clk`` period is at most three ``hclk`` periods (Ports).
+* Software leaves 100 ``hclk`` cycles between the release of ``hresetn`` and
+  its first write to ``COMMAND`` (Latencies). The proofs assume only the
+  first 16.
+* ``test_mode`` changes only while ``hresetn`` is asserted (Test).
+
+Scan shift is outside the proofs, since the RTL does not model the chains. A
+command can meet a high acknowledge only when ``COMMAND`` is written while the
+acknowledge of a command cut by a fabric reset is still on its way back, and
+the wait after the release rules that out. At power-up the core reset clears
+the sender at the second ``hclk`` edge, and no data phase is open while the
+two copies differ. Without the wait or without the bound on the ``clk``
+period, the rule ends in a counterexample.
 
 Mutant 109 would lose a queued append whose write must wait for its half.
 That never happens, because the sequencer reads no row in the cycle after the
@@ -374,11 +404,30 @@ The second part assumes that the core reset is asserted at power-up and for
 row removed from a copy of the sequencer, the second part no longer closes,
 and a bounded search breaks its invariants 11 cycles after the reset.
 
+Mutant 5 would let a pass take the first row of a list while a direct append
+to that list is still on its way, with the row count from before the append.
+The sequencer never uses the mutated term in that state. A direct append is
+granted only to a list that no pass owns, and never to the overflow list
+while the pass being read is past the priority list's last row. A pass reads
+the first row of a list only on flags computed a cycle earlier with the block
+of that list, and it reads the priority list's last row only when the
+overflow list is known empty or readable, which a pending direct append to it
+also prevents. A grant holds the read in its own cycle. The block of the list
+being read is therefore 0 whenever the flags that use ``free_here`` are
+loaded.
+
+The proof pairs the sequencer with its mutated copy, every input free, and
+assumes only that the write-back ends a list for a tag that a pass owns and
+has read to its last row. The list pipeline proof of mutant 109 asserts that
+rule among its invariants. Without the rule the proof ends in a
+counterexample, and so it does with the grant rule of the overflow list
+removed from both copies.
+
 Mutant 7 is not equivalent. The pool then offers a handle in one cycle of
 four, and an APPEND waits up to three more core cycles for it. A command that
-the core answers at once may take 10 to 15 ``hclk`` cycles (Interface
-specification, Commands), so no check taken from the specification sees the
-change. The design answers an APPEND on an idle engine in 12 or 13 ``hclk``
+the core answers at once may show done 8 to 15 ``hclk`` cycles after its
+``COMMAND`` write (Interface specification, Commands), so no check taken from
+the specification sees the change. The design answers an APPEND on an idle engine in 12 or 13 ``hclk``
 cycles (over 2,000 APPENDs in eight seeds, never 14), and the mutant in 12 to
 14, so the ``review`` test now holds APPENDs on an idle engine to 13 cycles.
 The mutant fails it in every seed tried.

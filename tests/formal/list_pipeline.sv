@@ -50,6 +50,8 @@ module list_pipeline #(
     wire [3:0]   list_owned;
     wire [3:0]   list_eol_read;
     wire [3:0]   list_ended;
+    wire         overflow_reading;
+    wire         reading_parity;
     wire         direct_request;
     wire         direct_list;
     wire         direct_grant;
@@ -80,6 +82,8 @@ module list_pipeline #(
         .list_owned       (list_owned),
         .list_eol_read    (list_eol_read),
         .list_ended       (list_ended),
+        .overflow_reading (overflow_reading),
+        .reading_parity   (reading_parity),
         .direct_request   (direct_request),
         .direct_list      (direct_list),
         .direct_grant     (direct_grant),
@@ -204,6 +208,8 @@ module list_pipeline #(
         .list_owned     (list_owned),
         .list_eol_read  (list_eol_read),
         .list_ended     (list_ended),
+        .overflow_reading (overflow_reading),
+        .reading_parity (reading_parity),
         .direct_request (direct_request),
         .direct_list    (direct_list),
         .direct_grant   (direct_grant),

@@ -3,8 +3,7 @@ module mle_ahb_miter (
     input         clk,
     input         hresetn,
     input         test_mode,
-    input         core_rst_h_n,
-    input         core_rst_c_n,
+    input         rst_n,
 
     input         ahb_hsel,
     input  [11:0] ahb_haddr,
@@ -25,11 +24,15 @@ module mle_ahb_miter (
     input  [8:0]  mbist_fail_mask
 );
 
-    // FABRIC RESET
-    // The register port takes hresetn through the top's synchronizer, which
-    // is part of the unit.
+    // RESETS
+    // The register port takes hresetn and the core reset through the top's
+    // synchronizers, which are part of the unit. As in the top, the core
+    // side takes the core reset through a register.
 
     wire hrst_n;
+    wire core_rst_h_n;
+    wire rst_n_sync;
+    reg  core_rst_c_n;
 
     mle_reset_sync u_reset_fabric (
         .clk        (hclk),
@@ -37,6 +40,23 @@ module mle_ahb_miter (
         .test_mode  (test_mode),
         .rst_n_sync (hrst_n)
     );
+
+    mle_reset_sync u_reset_core_h (
+        .clk        (hclk),
+        .arst_n     (rst_n),
+        .test_mode  (test_mode),
+        .rst_n_sync (core_rst_h_n)
+    );
+
+    mle_reset_sync u_reset_core (
+        .clk        (clk),
+        .arst_n     (rst_n),
+        .test_mode  (test_mode),
+        .rst_n_sync (rst_n_sync)
+    );
+
+    always @(posedge clk)
+        core_rst_c_n <= rst_n_sync;
 
     // BOTH COPIES
 
@@ -78,51 +98,45 @@ module mle_ahb_miter (
         .mbist_fail(mbist_fail), .mbist_fail_mask(mbist_fail_mask)
     );
 
-    // FABRIC RULES
-    // Both clocks are free. A rising hclk edge samples the inputs of the
-    // step before it, so an edge in reset is one with hresetn low there.
+    // INPUT RULES
 
-    reg       hclk_before;
-    reg       hresetn_before;
-    reg       test_mode_before;
-    reg [1:0] reset_edges;
+    wire started;
+    wire released;
 
-    wire hclk_rose = hclk & ~hclk_before;
-    wire [1:0] reset_edges_now = (reset_edges == 2'd2) ? 2'd2 : reset_edges + {1'b0, hclk_rose & ~hresetn_before};
+    port_rules u_rules (
+        .hclk       (hclk),
+        .clk        (clk),
+        .hresetn    (hresetn),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .ahb_hsel   (ahb_hsel),
+        .ahb_haddr  (ahb_haddr),
+        .ahb_htrans (ahb_htrans),
+        .ahb_hwrite (ahb_hwrite),
+        .ahb_hready (ahb_hready),
+        .started    (started),
+        .released   (released)
+    );
 
-    always @($global_clock) begin
-        hclk_before <= hclk;
-        hresetn_before <= hresetn;
-        test_mode_before <= test_mode;
-        reset_edges <= hresetn ? 2'd0 : reset_edges_now;
-    end
+    // Assumed on the original copy and proved on the register port by the
+    // pending acknowledge proof. The port's own signals are connected by
+    // the script after flattening.
+    wire gold_command_pending;
+    wire gold_command_ack;
+    wire gold_core_in_reset;
 
-    initial assume (!hresetn);
-    initial assume (reset_edges == 2'd0);
-    initial assume (hclk_before == hclk);
-
-    always @(*) begin
-        // The fabric drives IDLE while hresetn is asserted
-        if (!hresetn)
-            assume (!ahb_htrans[1]);
-
-        // hresetn is asserted for two hclk cycles at least
-        if (!hresetn_before && reset_edges_now != 2'd2)
-            assume (!hresetn);
-
-        // test_mode changes only while hresetn is asserted
-        if (test_mode != test_mode_before)
-            assume (!hresetn && !hresetn_before);
-    end
+    pending_ack_rule #(
+        .PROVE (0)
+    ) u_rule (
+        .started         (started),
+        .command_pending (gold_command_pending),
+        .command_ack     (gold_command_ack),
+        .core_in_reset   (gold_core_in_reset)
+    );
 
     // REACH
     // A command reaches the core after a fabric reset, and a fabric reset
     // meets a command that the core holds
-
-    reg released = 1'b0;
-
-    always @($global_clock)
-        released <= released | (hresetn & !hresetn_before);
 
     always @(*) begin
         cover (released && gold_cmd_valid);

@@ -15,7 +15,9 @@ cases=${FORMAL_CASES:-"command_hold:PASS
 row_path:PASS
 list_pipeline_idle_row:PASS
 mle_writeback_m109:PASS
+pending_ack:PASS
 mle_ahb_m100:PASS
+mle_sched_m5:PASS
 mle_segmap_m7:FAIL"}
 
 run() {
