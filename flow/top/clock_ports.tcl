@@ -3,12 +3,14 @@
 # those registers at every corner. The register tree leaves them where its
 # leaves fall (497 to 569 ps at SS in top_route_5's first clock stage), so
 # the early ones get delay stages on a clock net of their own behind their
-# leaf, until every one lies within the target of the mean at SS. A late
-# register behind no clock gate moves to the nearby ungated leaf whose
-# output is nearest the mean. Moving late ones to a new buffer two stages
-# up, as is still done behind a gate, left two res_ port registers 114.6 ps
-# late after three rounds in top_route_7's first clock stage, and the later
-# splits of that long new net took them to 165 ps.
+# leaf, until every one lies within the target of the mean at SS. The late
+# ones first move to a new buffer two stages up. A register still late
+# after that, and behind no clock gate, moves to the nearby ungated leaf
+# whose output is nearest the mean. In top_route_7's first clock stage two
+# res_ port registers stayed 114.6 ps late on their new buffer after three
+# rounds, and the later splits of its long net took them to 165 ps. Moving
+# every late register to another leaf at once, tried next, overloaded those
+# leaves (264 registers moved, 41.0 ps left).
 
 # Registers reached from a port through combinational cells, or reaching a
 # port through them, as their clock pins
@@ -203,7 +205,7 @@ proc clock_port_prune {net} {
 set target $::env(CLOCK_PORT_SKEW_TARGET)
 set added 0
 set moved 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     lassign [port_register_spread $port_pins] mean arrivals
     set early [dict create]
@@ -229,7 +231,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set leaves [clock_port_leaves]
     dict for {net_name iterms} $late {
-        if {![clock_port_gated [lindex $iterms 0]]} {
+        if {$round > 0 && ![clock_port_gated [lindex $iterms 0]]} {
             foreach iterm $iterms {
                 incr moved [clock_port_move $iterm $leaves $mean]
             }
