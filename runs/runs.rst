@@ -227,6 +227,28 @@ Overflow and DRC count only once a run has routed.
      - 0
      - 4,860
      - 29,680
+   * - tile_route_3 rebuild for top_route_7
+     - 970023f
+     - the tile rebuilt from an empty build folder, sign-off run (SIGNOFF
+       PASS), every recorded figure equal to tile_route_3's
+     - +1.6 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0
+     - 5,360
+     - 33,113 synthesized
+   * - top_route_7
+     - 68d1834
+     - global routing of the RTL and constraint changes since release 1.1
+       (detailed routing started)
+     - +1.7 (flow, global routing parasitics)
+     - not read
+     - -29.0 (flow, FF)
+     - 0
+     - not routed
+     - not read
+     - 23,069 synthesized
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine

@@ -1,0 +1,112 @@
+top_route_7: the top with the list order, STATUS and READ_COUNTS changes
+========================================================================
+
+``make -j6 signoff`` at nice 5 in a clean checkout, from an empty build
+folder: the tile at commit 970023f (its files are unchanged since), the
+top's synthesis and placement at 9d9dfc9 and its clock stage onwards at
+68d1834, whose earlier stages have the same inputs. Synthesis and placement run on 4 threads,
+the clock tree, global routing and detailed routing on 8, beside CI runs
+and the model, bench and proof work, so the times below are longer than on
+an idle machine.
+
+Changes against top_route_5_eco4
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Change
+   * - RTL
+     - A READ_COUNTS loads ``COUNTS`` and ``FREE`` only when it ends OK. An
+       overflow APPEND decided while the pass being read is past the
+       priority list's last row joins that pass's write-back and is never
+       written straight into the list. The register port's synchronizers
+       of the core's MBIST status and acknowledges have no fabric reset.
+   * - constraints
+     - The SRAM macros' setup and hold checks get the 10% derate of their
+       typical-only views (``set_timing_derate -cell_check``, early and
+       late), as their delays already did.
+   * - clock stage
+     - A late port register first gets a new buffer two stages up, as
+       before. One still late in a later round, and behind no clock gate,
+       moves to the nearby ungated leaf whose output is nearest the mean,
+       and the spread is measured after the last of four rounds.
+   * - ECO stages
+     - The detailed route of the ECO, clock ECO and sizing ECO stages takes
+       the clock tree's non-default rule off every ruled net that keeps its
+       wire and gives each its wire back afterwards
+       (``flow/top/clock_rules.tcl``).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Stage
+     - Time
+     - Result
+   * - tile, to GDS and views
+     - 1 h 50 min
+     - the same files as tile_route_3; detailed routing took 13,429,
+       1,879, 1,541, 57, 2, 1, 1 and 0 violations over its passes
+   * - tile, sign-off command
+     - about 10 min
+     - SIGNOFF PASS, 28 checks passed; each of the 12 figures that
+       runs/signoff.csv holds for the tile is equal (setup +1.564 ps at SS,
+       hold +4.577 ps at FF, 27.36 mW, 213,733 um of wire)
+   * - top, synthesis
+     - 6 min
+     - 23,069 cells (22,799 in top_route_5)
+   * - top, floorplan and placement
+     - 17 min
+     -
+   * - top, clock stage, first try
+     - 6 min
+     - port registers 160.2, 130.5 and 114.6 ps from their mean over the
+       three rounds, two late ``res_`` port registers left on their new
+       buffer; after the later splits of that buffer's long net,
+       ``u_result.out_valid`` and ``u_result.queue_count[1]`` at 711.3 ps
+       against a mean of 545.8 ps (165 ps, sign-off allows 44.4 ps). Stopped
+       during global routing.
+   * - top, clock stage, second try
+     - 6 min
+     - every late register moved to another leaf at once: 264 registers
+       moved, 30.3, 49.2 and 41.0 ps from the mean, with 84.3 ps of slew on
+       an overloaded leaf. Stopped.
+   * - top, clock stage, third try
+     - 6 min
+     - 160.2, 130.5 and then 15.9 ps from the mean, 32 delay stages and 4
+       registers moved to another leaf; worst clock network slew 45.6 ps
+       after the repairs, by estimate
+   * - top, global routing
+     - 17 min
+     - 20.73% of resources used, no overflow, 592,900 um. Setup +1.7 ps at
+       SS and hold -29.0 ps at FF by the flow's constraints. The hold miss
+       is ``u_result.fifo_data[488]`` to ``u_result.word_result[15]``, whose
+       capture leaf sits behind three split buffers stacked on one branch
+       (321.0 ps launch, 425.3 ps capture at FF); its setup slack of
+       117.8 ps is under the 137 ps that the delay cell for a 39 ps miss
+       needs at global routing, and over the 86 ps that the ECO stage asks.
+       Next worst -4.3 ps at ``turn_ent1[6]``. Worst clock network slew
+       61.7 ps at ``clk_trunk_west_1/A`` by estimate.
+   * - top, detailed routing
+     - DRT_TIME
+     - DRT_STATE
+
+.. image:: mle_top_route_7_congestion.png
+   :alt: global routing congestion of top_route_7
+
+Global routing congestion (``make build/top/mle_top_congestion.png``,
+reduced with ImageMagick): the tiles are obstructed, the spine runs at 60
+to 80%, and the hot spots are the intake beside the list SRAMs at the west
+and the result path at the east, as in top_route_5.
+
+Not yet run
+-----------
+
+The top's ECO stages, fill, GDS, its sign-off run, the project's checks on
+it and ``make handoff`` have not run on this layout.
