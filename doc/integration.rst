@@ -180,7 +180,7 @@ lengths below (Interface specification, Resets).
    * - ``rst_n``
      - 4 ``clk`` cycles, 2 ``hclk`` cycles and 2 ``tck`` cycles, whichever
        is longest, with all three clocks running (40 ns at the functional
-       rates)
+       rates), or 4 ``clk`` and 2 ``hclk`` cycles with ``tck`` stopped
    * - ``hresetn``
      - 2 ``hclk`` cycles with ``clk`` running
    * - ``trst_n``
