@@ -120,7 +120,8 @@ Clocks
      - 20 ns
      - TAP
 
-The three clocks are asynchronous outside shift. The constraints assume a
+The three clocks are asynchronous outside shift, and the ``clk`` period
+must be at most three ``hclk`` periods (Interface specification, Ports). The constraints assume a
 BUFx8_ASAP7_75t_R driving each clock pin, with 27 ps of setup and 8 ps of
 hold uncertainty.
 
