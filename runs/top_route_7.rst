@@ -60,7 +60,11 @@ Stages
        hold +4.577 ps at FF, 27.36 mW, 213,733 um of wire)
    * - top, synthesis
      - 6 min
-     - 23,069 cells (22,799 in top_route_5)
+     - 23,069 cells (22,799 in top_route_5). The sign-off command's gatesim
+       check on this netlist (``--only gatesim``): every one of the 12
+       bench runs passes from each of its four start states (seed1 to
+       seed3, ones); its final-netlist item could not run, since no final
+       netlist exists yet
    * - top, floorplan and placement
      - 17 min
      -
