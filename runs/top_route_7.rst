@@ -98,8 +98,12 @@ Stages
        Next worst -4.3 ps at ``turn_ent1[6]``. Worst clock network slew
        61.7 ps at ``clk_trunk_west_1/A`` by estimate.
    * - top, detailed routing
-     - DRT_TIME
-     - DRT_STATE
+     - not finished
+     - started at 00:25 UTC on 8 threads, peak 14.6 GB so far; 15,363
+       violations after the first pass (15,265 in top_route_5), and the
+       second pass at 50% with 10,127 after 34 minutes, when the work was
+       stopped. A stage cut off keeps nothing, so it starts again from the
+       global routing database where the build folder survives
 
 .. image:: mle_top_route_7_congestion.png
    :alt: global routing congestion of top_route_7
