@@ -1533,6 +1533,143 @@ module mle_tb;
     mbist_ahb(cycles);
   endtask
 
+  // HDR_READY EDGES
+
+  bit      ready_high = 1'b0;
+  realtime ready_fell = 0;               // clk edge that first saw hdr_ready low
+  realtime ready_rose = 0;               // clk edge that first saw hdr_ready high again
+
+  always @(posedge clk)
+    if (rst_n && (hdr_ready === 1'b1) != ready_high) begin
+      ready_high = hdr_ready === 1'b1;
+      if (ready_high)
+        ready_rose = $realtime;
+      else
+        ready_fell = $realtime;
+    end
+
+  // A first start reaches the core in the last clk cycles of a run, which
+  // ignores it, and a fabric reset cuts its handshake. A second start is
+  // written in the first hclk cycle after the release. clk is slowed to
+  // three hclk periods, the slowest allowed, because only then does the core
+  // still acknowledge the first start when the second one is sent. Where the
+  // run ended before the second write, STATUS must not read done without
+  // busy behind that write. With the reset 6 to 9 edges after the first write
+  // (+mbist_restart_edge) the second start is still lost, because the core
+  // takes the first start after its req has fallen and acknowledges it late.
+  int restart_reset_edge = 13;           // hclk edges from the first write to the hresetn fall
+
+  task automatic mbist_start_behind_fabric_reset();
+    realtime   saved_period;
+    realtime   run_length;
+    realtime   target;
+    realtime   released;
+    realtime   second_write;
+    realtime   start;
+    realtime   done_time;
+    realtime   busy_seen;
+    bit [31:0] status;
+    int        reached;
+
+    void'($value$plusargs("mbist_restart_edge=%d", restart_reset_edge));
+
+    // Slow clk
+    saved_period = clk_period;
+    @(posedge clk);
+    clk_period = 6 * hclk_half;
+    wait_clk(8);
+
+    // Run length on an idle engine, from hdr_ready low to high again
+    @(posedge clk);
+    reg_write(REG_MBIST_CONTROL, 1);
+    start = u_ahb.ops[0].end_time;
+    model.mbist_started(start);
+    wait_mbist_ahb(done_time, busy_seen, status);
+    wait_clk(4);
+    run_length = ready_rose - ready_fell;
+
+    reached = 0;
+    for (int lead = restart_reset_edge + 4; lead <= restart_reset_edge + 8; lead++) begin
+      bit ended_before;
+
+      if (ready_high) begin
+        @(posedge clk);
+        reg_write(REG_MBIST_CONTROL, 1);
+        while (ready_high)
+          @(posedge clk);
+      end
+
+      // Start that the run ignores
+      target = ready_fell + run_length - lead * 2 * hclk_half;
+      while ($realtime + 6 * hclk_half < target)
+        @(posedge hclk);
+      #(0.1);
+      ready_log.delete();
+      ready_logging = 1;
+      ahb_lock();
+      u_ahb.clear();
+      u_ahb.push(1'b1, REG_MBIST_CONTROL, 1);
+      u_ahb.run();
+      if (u_ahb.ops[0].error)
+        fail("MBIST_CONTROL write near the end of a run got ERROR");
+
+      // Fabric reset and the second start
+      wait_hclk(restart_reset_edge);
+      #(0.1);
+      hresetn = 1'b0;
+      wait_hclk(2);
+      #(0.1);
+      hresetn = 1'b1;
+      released = $realtime;
+      u_ahb.clear();
+      u_ahb.push(1'b1, REG_MBIST_CONTROL, 1);
+      repeat (40)
+        u_ahb.push(1'b0, REG_STATUS);
+      u_ahb.run_prompt();
+      ahb_unlock();
+      ready_logging = 0;
+      second_write = u_ahb.ops[0].end_time;
+      if (second_write > released + 4 * hclk_half)
+        fail("MBIST_CONTROL write behind the hresetn release missed the first hclk edge");
+      if (u_ahb.ops[0].error)
+        fail("MBIST_CONTROL write in the first hclk cycle after the hresetn release got ERROR");
+
+      // The core sets done two clk edges before hdr_ready is seen high
+      ended_before = ready_log.size() > 0 && ready_log[0] - 2 * clk_period < second_write;
+      if (ended_before && ready_fell > second_write)
+        reached++;
+      for (int i = 1; i < u_ahb.ops.size(); i++) begin
+        status = u_ahb.ops[i].rdata;
+        if (u_ahb.ops[i].error) begin
+          fail("STATUS read got ERROR");
+          break;
+        end
+        if (ended_before && status[3] && !status[2]) begin
+          fail($sformatf("STATUS reads %h %0d hclk cycles after an MBIST start written behind a fabric reset, %s",
+                         status, i, "with the run before it over"));
+          break;
+        end
+      end
+      first_ahb_access();
+      staged_cleared();
+      staged[REG_MATCH_LO] = 32'h5A5A_0F0F;
+    end
+    note($sformatf("MBIST start behind a fabric reset: the run ended between the two starts %0d times in 5", reached));
+    if (reached == 0)
+      fail("case not reached: MBIST run ended between a start it ignored and a start behind a fabric reset");
+
+    // Functional clk again
+    wait_mbist_ahb(done_time, busy_seen, status);
+    check_mbist_outcome(status);
+    wait_clk(4);
+    @(posedge clk);
+    clk_period = saved_period;
+    wait_clk(8);
+    if (!model.mbist_done(start))
+      fail(model.message);
+    check_empty();
+  endtask
+
   task automatic test_mbist();
     int cycles_tap;
     int cycles_ahb;
@@ -1548,6 +1685,7 @@ module mle_tb;
     mbist_both();
     mbist_in_traffic();
     mbist_cut_by_reset();
+    mbist_start_behind_fabric_reset();
   endtask
 
   // RESETS
