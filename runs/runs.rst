@@ -239,14 +239,14 @@ Overflow and DRC count only once a run has routed.
      - 5,360
      - 33,113 synthesized
    * - top_route_7
-     - 68d1834
-     - global routing of the RTL and constraint changes since release 1.1
-       (detailed routing started)
-     - +1.7 (flow, global routing parasitics)
-     - not read
-     - -29.0 (flow, FF)
+     - 68d1834, cdb307b
+     - the RTL and constraint changes since release 1.1, routed in detail
+       with no violation (ECO stages not finished)
+     - -43.9 (flow, routed, before the ECO stage)
+     - -80.9 (flow, routed)
+     - -44.8 (flow, routed, FF, before the ECO stage)
      - 0
-     - not routed
+     - 0 (router)
      - not read
      - 23,069 synthesized
 

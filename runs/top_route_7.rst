@@ -3,8 +3,10 @@ top_route_7: the top with the list order, STATUS and READ_COUNTS changes
 
 ``make -j6 signoff`` at nice 5 in a clean checkout, from an empty build
 folder: the tile at commit 970023f (its files are unchanged since), the
-top's synthesis and placement at 9d9dfc9 and its clock stage onwards at
-68d1834, whose earlier stages have the same inputs. Synthesis and placement run on 4 threads,
+top's synthesis and placement at 9d9dfc9, its clock stage and global
+routing at 68d1834, whose earlier stages have the same inputs, and the
+second detailed routing at cdb307b, whose flow and constraint files are
+those of 68d1834. Synthesis and placement run on 4 threads,
 the clock tree, global routing and detailed routing on 8, beside CI runs
 and the model, bench and proof work, so the times below are longer than on
 an idle machine.
@@ -97,13 +99,44 @@ Stages
        needs at global routing, and over the 86 ps that the ECO stage asks.
        Next worst -4.3 ps at ``turn_ent1[6]``. Worst clock network slew
        61.7 ps at ``clk_trunk_west_1/A`` by estimate.
-   * - top, detailed routing
-     - not finished
-     - started at 00:25 UTC on 8 threads, peak 14.6 GB so far; 15,363
+   * - top, detailed routing, first try
+     - stopped
+     - started at 00:25 UTC on 8 threads, peak 14.6 GB; 15,363
        violations after the first pass (15,265 in top_route_5), and the
        second pass at 50% with 10,127 after 34 minutes, when the work was
-       stopped. A stage cut off keeps nothing, so it starts again from the
-       global routing database where the build folder survives
+       stopped. A stage cut off keeps nothing
+   * - top, tile checks again
+     - 18 min
+     - the tile's clock slew runs and its sign-off run, which ``make
+       signoff`` repeats, beside the top's detailed routing: SIGNOFF PASS,
+       28 checks passed
+   * - top, detailed routing, second try
+     - 4 h 52 min
+     - from the global routing database at 03:55 UTC, 8 threads, peak
+       15.3 GB. Violations after each pass: 15,363, 2,549, 2,147, 206, 36,
+       13, 13 and 0 (top_route_5: 15,265, 2,573, 1,837, 55, 14, 6 and 0 in
+       2 h 8 min). The passes took 46, 64, 49, 31, 25, 17, 6 and 48 minutes.
+       The last 13 sat in one spot of the result path at the east edge
+       (x 650 to 666 um, y 76 to 84 um, M2 to M4). 530,641 um of wire and
+       365,967 vias
+   * - top, ECO stage, choice
+     - 6 min
+     - on parasitics extracted from the routed wires, by the flow's
+       constraints: setup -43.9 ps at SS and hold -44.8 ps at FF before the
+       ECO. Swaps to faster flavours for setup (13) and for the tiles' inputs
+       (94) and to slower ones for hold (21), 106 cells in all, leave setup -0.7 ps at
+       ``u_buffer_ram.u_macro/ce_in`` (an SRAM input, whose setup check now
+       carries the 10% derate) and hold -17.7 ps at
+       ``u_result.word_result[15]`` and -8.3 ps at ``hld_hdr[260]``; 3 delay
+       cells and 14 slew buffers are to be inserted
+   * - top, ECO stage, route
+     - not finished
+     - the clock tree's non-default rule was taken off 166 nets that keep
+       their wires. The first attempt's router stopped in its first pass
+       with DRT-1231 (no access point) on
+       ``u_result.fifo_data[458]$_DFFE_PP_/SE``, a pin whose net the ECO did
+       not touch. The second attempt, which routes that net again, was
+       running when the work stopped
 
 .. image:: mle_top_route_7_congestion.png
    :alt: global routing congestion of top_route_7
@@ -116,5 +149,8 @@ and the result path at the east, as in top_route_5.
 Not yet run
 -----------
 
-The top's ECO stages, fill, GDS, its sign-off run, the project's checks on
-it and ``make handoff`` have not run on this layout.
+The ECO stage's route, the clock, swap and sizing ECO stages, fill, GDS,
+the top's sign-off run, the project's checks on it and ``make handoff``
+have not run on this layout. The routed database ``5_2_route.odb`` is kept
+in the build folder, so the next run starts from the ECO stage if the
+folder survives.
