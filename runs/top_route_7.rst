@@ -129,6 +129,16 @@ Stages
        carries the 10% derate) and hold -17.7 ps at
        ``u_result.word_result[15]`` and -8.3 ps at ``hld_hdr[260]``; 3 delay
        cells and 14 slew buffers are to be inserted
+   * - top, SRAM inputs, probe
+     - 10 min
+     - a scratch OpenROAD session on ``5_2_route.odb`` before the ECO
+       stage's swaps, parasitics extracted in the session, the flow's
+       constraints: worst setup at an SRAM input +338.0 ps at SS
+       (``u_buffer_ram.u_macro/addr_in[2]``), worst hold +19.1 ps at SS
+       and -25.0 ps at FF (``u_list_ram0.u_macro/wdata_in[12]``, library
+       hold 55.0 ps, the 50 ps of the typical view with the 10% derate).
+       This probe shows no setup miss at ``ce_in``, where the ECO stage
+       reports -0.7 ps after its swaps; the difference is not explained
    * - top, ECO stage, route
      - not finished
      - the clock tree's non-default rule was taken off 166 nets that keep
