@@ -145,8 +145,10 @@ Stages
        their wires. The first attempt's router stopped in its first pass
        with DRT-1231 (no access point) on
        ``u_result.fifo_data[458]$_DFFE_PP_/SE``, a pin whose net the ECO did
-       not touch. The second attempt, which routes that net again, was
-       running when the work stopped
+       not touch. The second attempt, which routes that net again, had
+       1,685 violations after its first pass (15 minutes; 1,047 in the
+       ECO stage of top_route_5_eco5) and was in its second pass when the
+       work stopped
 
 .. image:: mle_top_route_7_congestion.png
    :alt: global routing congestion of top_route_7
