@@ -51,6 +51,7 @@ TOP_ECO_INPUTS = flow/top/eco.tcl flow/top/eco_slew.tcl flow/top/eco_apply.tcl f
 TOP_CLOCK_ECO_INPUTS = flow/top/clock_eco_select.tcl flow/top/clock_eco.tcl flow/top/clock_rules.tcl
 TOP_ECO_SWAP_INPUTS = flow/top/eco.tcl flow/top/eco_slew.tcl flow/top/eco_swap.tcl flow/top/eco_swap_apply.tcl
 TOP_ECO_SIZE_INPUTS = flow/top/eco_slew.tcl flow/top/eco_size.tcl flow/top/eco_size_apply.tcl flow/top/clock_rules.tcl
+TOP_CLOCK_SKEW_INPUTS = flow/top/clock_skew_eco.tcl flow/top/clock_skew.txt flow/top/clock_rules.tcl
 TOP_FINISH_INPUTS = flow/top/final_report_pre.tcl flow/top/final_report_post.tcl
 
 # $(1) stamp, $(2) config sections, $(3) files. The stamp is rewritten only
@@ -165,9 +166,23 @@ $(TOP_RESULTS)/5_6_size.odb: $(TOP_RESULTS)/5_5_swap.odb $(TOP_STAMPS)/eco_size.
 	    test $$(cat $(TOP_RESULTS)/5_6_size_access.txt 2>/dev/null | wc -l) -gt $$listed || exit 1; \
 	done; exit 1
 
+# Clock pins moved higher in their branch of the register tree and dummy
+# loads moved beside their drivers, as clock_skew.txt lists, see
+# clock_skew_eco.tcl. It runs up to three times, as eco_apply.tcl does.
+$(TOP_STAMPS)/clock_skew.sha: top-force
+	$(call top_stamp,$@,CLOCK ECO,$(TOP_CLOCK_SKEW_INPUTS))
+
+$(TOP_RESULTS)/5_7_skew.odb: $(TOP_RESULTS)/5_6_size.odb $(TOP_STAMPS)/clock_skew.sha
+	rm -f $(TOP_RESULTS)/5_7_skew_access.txt
+	for attempt in 1 2 3; do \
+	    listed=$$(cat $(TOP_RESULTS)/5_7_skew_access.txt 2>/dev/null | wc -l); \
+	    $(TOP_ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_skew_eco.tcl RUN_LOG_NAME_STEM=5_7_clock_skew_$$attempt && exit 0; \
+	    test $$(cat $(TOP_RESULTS)/5_7_skew_access.txt 2>/dev/null | wc -l) -gt $$listed || exit 1; \
+	done; exit 1
+
 # The flow's route stage copies 5_3_fillcell.odb; here the database of the
 # last ECO takes its place.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_6_size.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_7_skew.odb
 	cp $< $@
 	$(TOP_ORFS_ROUTE) do-5_route.sdc
 
