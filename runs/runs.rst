@@ -239,14 +239,16 @@ Overflow and DRC count only once a run has routed.
      - 5,360
      - 33,113 synthesized
    * - top_route_7
-     - 68d1834, cdb307b
+     - 68d1834, cdb307b, 07bbc9f
      - the RTL and constraint changes since release 1.1, routed in detail
-       with no violation (ECO stages not finished)
-     - -43.9 (flow, routed, before the ECO stage)
-     - -80.9 (flow, routed)
-     - -44.8 (flow, routed, FF, before the ECO stage)
+       and through the four ECO stages with no violation; sign-off fails on
+       setup and on the record, flat timing and the clock measure fail
+       (clock skew ECO not finished)
+     - -6.5 (sign-off, SS, estimate)
+     - -10.5 (sign-off, 3 endpoints)
+     - +2.2 (sign-off, FF, estimate)
      - 0
-     - 0 (router)
+     - 0 (sign-off drc)
      - not read
      - 23,069 synthesized
 

@@ -140,15 +140,84 @@ Stages
        This probe shows no setup miss at ``ce_in``, where the ECO stage
        reports -0.7 ps after its swaps; the difference is not explained
    * - top, ECO stage, route
-     - not finished
-     - the clock tree's non-default rule was taken off 166 nets that keep
-       their wires. The first attempt's router stopped in its first pass
-       with DRT-1231 (no access point) on
-       ``u_result.fifo_data[458]$_DFFE_PP_/SE``, a pin whose net the ECO did
-       not touch. The second attempt, which routes that net again, had
-       1,685 violations after its first pass (15 minutes; 1,047 in the
-       ECO stage of top_route_5_eco5) and was in its second pass when the
-       work stopped
+     - about 1 h
+     - run again from the routed database at 07bbc9f, whose flow files are
+       those of 68d1834: the ECO stage's choice repeated (106 swaps, 3 delay
+       cells, 14 slew buffers). The clock tree's non-default rule was taken
+       off 166 nets that keep their wires. The first attempt's router
+       stopped in its first pass with DRT-1231 (no access point) on
+       ``u_result.fifo_data[458]$_DFFE_PP_/SE``, a pin whose net the ECO
+       did not touch, as before. The second attempt, which routes that net
+       again, had 1,685 violations after its first pass, 10 after its
+       second and 0 after its third; 366,281 vias, 74,990 fill cells
+   * - top, clock ECO
+     - about 27 min
+     - five clock nets with a pin over 60 ps at SS (worst 78.8 ps at
+       ``clk_trunk_column1_1/A``), three trunk nets and two split nets of
+       the register tree, routed again on M6 and M7; 41, 1, 1, 1 and 0
+       violations over the router's passes
+   * - top, swap ECO
+     - 10 min
+     - 96 swaps; by the flow's constraints setup -10.5 ps at SS at
+       ``u_tile5/hld_slot[2]`` through the tile's view, hold +1.9 ps at FF;
+       three slew buffers that the choice asked for were left out, as this
+       stage inserts none
+   * - top, sizing ECO
+     - about 45 min
+     - 19 cells on 10 tile input paths given stronger drives, ``-4.4`` ps
+       left at ``u_tile5/hld_slot[2]`` by the stage's own timing; 1,863
+       violations after the router's first pass, then 68, 23 and 0
+   * - top, fill and final report
+     - 10 min
+     - setup -6.5 ps at SS (``hld_slot[8]`` to ``u_tile5/hld_slot[2]``),
+       TNS -15.2 ps, hold +2.2 ps at FF, by the flow's constraints
+   * - tile, sign-off command
+     - about 15 min
+     - SIGNOFF PASS, 28 checks passed
+   * - top, sign-off command
+     - 1 h 13 min
+     - SIGNOFF FAIL: 28 checks passed (among them drc, lvs, macros,
+       electrical, clocks, ir, routing and gatesim), slack and record
+       failed. Setup -6.497 ps at SS in func, mbist and capture, 3
+       endpoints: ``u_tile5/hld_slot[2]`` -6.5 ps and ``hld_slot[1]`` -2.2
+       ps from ``hld_slot[8]`` and ``hld_slot[7]``, and
+       ``u_buffer_ram.u_macro/wd_in[63]`` -1.8 ps from ``buffer_test_sel``
+       (an estimate, since it ends at an SRAM). Hold +2.246 ps at FF with
+       the derated SRAM checks. The record check failed on the excepted
+       endpoints, 3,954 against 4,010 in the run table's record of
+       release 1.1. Power 263.09 mW, 530,510 um of wire
+   * - top, the project's checks
+     - stopped
+     - flat timing: setup -34.1 ps at SS in func, mbist and capture, 13
+       endpoints, the worst ``hld_slot[8]`` through ``u_tile5/hld_slot[2]``
+       to a clock gate of the tile, ``hld_slot[7]`` -33.1 ps,
+       ``turn_ctrl[1]`` through ``u_tile4/sin_ctrl[1]`` -33.0 ps,
+       ``hld_slot[5]`` -7.0 ps and ``u_intake.column_valid[3]`` -6.7 ps;
+       hold passes (+4.1 ps at SS, +0.01 ps at FF at
+       ``u_result.arrive_data[27]``). The clock measure: 61.7 ps at
+       ``clkload21/A`` at SS in every mode, over the 60 ps limit, a dummy
+       load of the tree builder 35 um from its driver. Scan chain trace
+       and scan wire share (1.83%) pass. The rest was stopped with the run
+       (see the clock skew ECO)
+   * - top, clock skew ECO
+     - running
+     - a new stage after the sizing ECO (``flow/top/clock_skew_eco.tcl``,
+       its changes and their reasons in ``flow/top/clock_skew.txt``). The
+       launch registers of the misses sit at the end of long branches of
+       the register tree: ``hld_slot[7]`` and ``hld_slot[8]`` at 891 ps at
+       SS, 364 ps after the mean of the top's registers. Their hold to the
+       tiles is about 290 ps at FF; only the scan hold to the next flop,
+       30 to 38 ps, limits an earlier clock. The stage moves the clock pins
+       of ``hld_slot[7]``, ``hld_slot[8]``, ``u_intake.column_valid[3]``,
+       ``buffer_test_sel`` and ``turn_ctrl[1]`` one level up their branch
+       (about 30 to 44 ps earlier at SS by the buffer delays), adds a delay
+       cell before ``turn_ent1[3]/SI`` for the scan hold that
+       ``turn_ctrl[1]`` then loses, gives the two hold buffers behind
+       ``hld_slot[5]`` a faster flavour and moves ``clkload21`` beside its
+       driver. While its router ran, the sign-off target's grid IR
+       sub-make read the changed flow file and started the same stage a
+       second time into the same log; that run and the rest of the sign-off
+       target were stopped, so the stage's log holds both runs' lines
 
 .. image:: mle_top_route_7_congestion.png
    :alt: global routing congestion of top_route_7
@@ -161,8 +230,6 @@ and the result path at the east, as in top_route_5.
 Not yet run
 -----------
 
-The ECO stage's route, the clock, swap and sizing ECO stages, fill, GDS,
-the top's sign-off run, the project's checks on it and ``make handoff``
-have not run on this layout. The routed database ``5_2_route.odb`` is kept
-in the build folder, so the next run starts from the ECO stage if the
-folder survives.
+The clock skew ECO's result, fill, GDS, the top's sign-off run, the
+project's checks and ``make handoff`` on the layout after it have not
+run. The databases of every stage are kept in the build folder.
