@@ -200,7 +200,7 @@ Stages
        and scan wire share (1.83%) pass. The rest was stopped with the run
        (see the clock skew ECO)
    * - top, clock skew ECO
-     - running
+     - 41 min
      - a new stage after the sizing ECO (``flow/top/clock_skew_eco.tcl``,
        its changes and their reasons in ``flow/top/clock_skew.txt``). The
        launch registers of the misses sit at the end of long branches of
@@ -217,7 +217,57 @@ Stages
        driver. While its router ran, the sign-off target's grid IR
        sub-make read the changed flow file and started the same stage a
        second time into the same log; that run and the rest of the sign-off
-       target were stopped, so the stage's log holds both runs' lines
+       target were stopped, so the stage's log holds both runs' lines The router had 42, 10
+       and 0 violations over its passes. By a scratch OpenROAD session on
+       its database (parasitics extracted in the session, the flow's
+       constraints) the moves gained 31 to 33 ps of setup at SS on the
+       paths of the five moved registers and 68 ps behind the faster hold
+       buffers, and left 8.0 to 18.2 ps of scan hold at FF on the moved
+       registers
+   * - top, fill, final report, GDS
+     - about 15 min
+     - at e9dab32, whose flow files are those of cd18760: setup -1.6 ps at
+       SS (``hdr_data[27]`` to ``u_intake.in_header[27]``, whose input
+       delay the flow's constraints take from the clock tree's mean
+       arrival; sign-off and flat timing, which take it from the register
+       nearest the mean, give it +2.7 ps), hold 0.0 ps at FF
+   * - tile, sign-off command
+     - about 30 min
+     - SIGNOFF PASS, 28 checks passed
+   * - top, sign-off command
+     - running
+     - slack passes in all 96 items: setup and hold in every mode and
+       corner, the SRAM checks derated (estimates); lock, design, bench,
+       coverage, equiv, placement, size, structure, grid, crossings, lvs,
+       parasitics, electrical, corners, power, routing, exceptions,
+       constrained, clocks, sdc, macros, ir, gatesim and rtl pass. The
+       record check compares with the record of release 1.1 and fails on
+       the excepted endpoints, as on the layout before this stage
+   * - top, the project's checks
+     - running
+     - flat timing: setup -2.9 ps at SS in func, mbist and capture, 3
+       endpoints (``hld_slot[8]`` to a clock gate of ``u_tile5`` -2.86 ps,
+       ``turn_ctrl[1]`` to ``u_tile4``'s ``key_hit1`` register -1.09 ps,
+       ``hld_slot[7]`` to a clock gate of ``u_tile5`` -0.53 ps); hold
+       passes (+4.3 ps at SS, +0.02 ps at FF at ``turn_ent1[6]``). The
+       clock measure passes in every mode: worst 54.4 ps at SS at
+       ``clkbuf_5_17_0_clk_regs/A``
+   * - top, second clock skew table, trial
+     - stopped
+     - in a scratch build folder from ``5_6_size.odb``: ``hld_slot[7]`` and
+       ``hld_slot[8]`` one more level up (the net of ``wire9750``) with an
+       HB3xp67 before the scan inputs of ``hld_hdr[260]`` and
+       ``hld_hdr[263]``, ``turn_ctrl[1]`` one more level up (the net of
+       ``clkbuf_last_0_612433``) with an HB4xp67 and an HB1xp67 before
+       ``turn_ent1[3]/SI``. Its router was killed by the kernel's
+       out-of-memory killer in its second pass, beside the sign-off run
+
+.. image:: mle_top_route_7_routed.png
+   :alt: routed top_route_7 after the clock skew ECO
+
+The routed top after the clock skew ECO (``build/top/mle_top_routed.png``):
+list SRAMs at the west, the spine between the two rows of tiles, the
+result path and buffer SRAM at the east.
 
 .. image:: mle_top_route_7_congestion.png
    :alt: global routing congestion of top_route_7
@@ -230,6 +280,6 @@ and the result path at the east, as in top_route_5.
 Not yet run
 -----------
 
-The clock skew ECO's result, fill, GDS, the top's sign-off run, the
-project's checks and ``make handoff`` on the layout after it have not
-run. The databases of every stage are kept in the build folder.
+A layout with flat timing met, the sign-off command's run with
+``--record`` on it and ``make handoff`` have not run. The databases of
+every stage are kept in the build folder.
