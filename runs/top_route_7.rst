@@ -217,8 +217,8 @@ Stages
        driver. While its router ran, the sign-off target's grid IR
        sub-make read the changed flow file and started the same stage a
        second time into the same log; that run and the rest of the sign-off
-       target were stopped, so the stage's log holds both runs' lines The router had 42, 10
-       and 0 violations over its passes. By a scratch OpenROAD session on
+       target were stopped, so the stage's log holds both runs' lines.
+       The router had 42, 10 and 0 violations over its passes. By a scratch OpenROAD session on
        its database (parasitics extracted in the session, the flow's
        constraints) the moves gained 31 to 33 ps of setup at SS on the
        paths of the five moved registers and 68 ps behind the faster hold
