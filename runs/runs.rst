@@ -239,16 +239,16 @@ Overflow and DRC count only once a run has routed.
      - 5,360
      - 33,113 synthesized
    * - top_route_7
-     - 68d1834, cdb307b, 07bbc9f
+     - 68d1834, cdb307b, 07bbc9f, e9dab32
      - the RTL and constraint changes since release 1.1, routed in detail
-       and through the four ECO stages with no violation; sign-off fails on
-       setup and on the record, flat timing and the clock measure fail
-       (clock skew ECO not finished)
-     - -6.5 (sign-off, SS, estimate)
-     - -10.5 (sign-off, 3 endpoints)
-     - +2.2 (sign-off, FF, estimate)
+       and through the four ECO stages and the clock skew ECO with no
+       violation; sign-off's slack check passes, its record check fails
+       against release 1.1's record, flat timing misses by 2.9 ps
+     - -2.9 (flat, SS); sign-off passes (estimate)
+     - -4.5 (flat, 3 endpoints)
+     - +0.02 (flat, FF); sign-off passes (estimate)
      - 0
-     - 0 (sign-off drc)
+     - 0 (router)
      - not read
      - 23,069 synthesized
 
