@@ -235,23 +235,29 @@ Stages
      - about 30 min
      - SIGNOFF PASS, 28 checks passed
    * - top, sign-off command
-     - running
-     - slack passes in all 96 items: setup and hold in every mode and
-       corner, the SRAM checks derated (estimates); lock, design, bench,
-       coverage, equiv, placement, size, structure, grid, crossings, lvs,
-       parasitics, electrical, corners, power, routing, exceptions,
-       constrained, clocks, sdc, macros, ir, gatesim and rtl pass. The
-       record check compares with the record of release 1.1 and fails on
-       the excepted endpoints, as on the layout before this stage
+     - 1 h 16 min
+     - SIGNOFF FAIL on the record check alone: 29 checks passed, among
+       them slack (96 of 96 items: setup +2.705 ps at SS, hold +0.018 ps at
+       FF, every mode and corner, the SRAM checks derated; estimates), drc,
+       lvs, macros, electrical, clocks, ir, routing, gatesim and mutants.
+       The record check compares with the record of release 1.1 and fails
+       on the excepted endpoints, 3,954 against 4,010, as the RTL changes
+       alter them. Power 263.08 mW, 530,440 um of wire
    * - top, the project's checks
-     - running
+     - not finished
      - flat timing: setup -2.9 ps at SS in func, mbist and capture, 3
        endpoints (``hld_slot[8]`` to a clock gate of ``u_tile5`` -2.86 ps,
        ``turn_ctrl[1]`` to ``u_tile4``'s ``key_hit1`` register -1.09 ps,
        ``hld_slot[7]`` to a clock gate of ``u_tile5`` -0.53 ps); hold
        passes (+4.3 ps at SS, +0.02 ps at FF at ``turn_ent1[6]``). The
        clock measure passes in every mode: worst 54.4 ps at SS at
-       ``clkbuf_5_17_0_clk_regs/A``
+       ``clkbuf_5_17_0_clk_regs/A``. Scan chain trace and scan wire share
+       (1.83%) pass; shift simulation passes through all 16 chains (3,712 to
+       3,721 bits, 22,512 shift cycles); MBIST on the final netlist passes
+       with clean and failing macros (done after 2,579 ``clk`` cycles from
+       the register port and 3,288 through the TAP); the four-state
+       simulation passes. The mutant proofs and the grid IR run were still
+       running when the work stopped
    * - top, second clock skew table, trial
      - stopped
      - in a scratch build folder from ``5_6_size.odb``: ``hld_slot[7]`` and
