@@ -426,9 +426,9 @@ busy. The first ``COMMAND_STATUS`` read that then shows done has its data
 phase 8 to 15 ``hclk`` cycles after the data phase of the ``COMMAND`` write.
 An APPEND queued to a pass is written when that pass's write-back reaches the
 end of the list, up to about 200 core cycles later with a full list, and a
-READ_COUNTS waits up to about 75 core cycles for write-backs in progress, so
-while results are being taken a command can take up to about 85 ``hclk``
-cycles. A queued APPEND waits until its pass reads its last row, which waits
+READ_COUNTS waits for write-backs in progress up to about 75 core cycles at
+SLOTS = 6 and 90 at SLOTS = 8, so while results are being taken a command
+can take up to about 85 ``hclk`` cycles. A queued APPEND waits until its pass reads its last row, which waits
 for room in the result FIFO, so an APPEND can stay busy for as long as
 ``res_ready`` holds results back, and for up to about 100 ``hclk`` cycles
 after ``res_ready`` rises again while the held-back results drain. An APPEND
@@ -632,9 +632,11 @@ Latencies
      - 4 ``hclk`` cycles
 
 A command that was in the core when ``hresetn`` was asserted still finishes
-there. Software must leave 100 ``hclk`` cycles between the release of
-``hresetn`` and its first write to ``COMMAND``, so that the crossing is idle
-again.
+there, and the next command waits for it; an APPEND queued to a pass can
+take as long as ``res_ready`` holds results back (Commands). Software must
+leave 100 ``hclk`` cycles between the release of ``hresetn`` and its first
+write to ``COMMAND``. The times in Commands count from the end of the cut
+command.
 
 Performance
 -----------
