@@ -251,6 +251,19 @@ Overflow and DRC count only once a run has routed.
      - 0 (router)
      - not read
      - 23,069 synthesized
+   * - top_route_8
+     - 882e1d4
+     - top_route_7 rebuilt from an empty build folder with the second clock
+       skew table, to the final database and GDS; flat setup passes, flat
+       hold at FF and the clock measure fail on the long clock net that the
+       table gave ``hld_slot[7]`` and ``hld_slot[8]``
+     - +5.8 (flat, SS)
+     - 0 (flat)
+     - -15.0 (flat, FF, 4 endpoints)
+     - 0
+     - 0 (router)
+     - not read
+     - 23,069 synthesized
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
