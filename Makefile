@@ -65,8 +65,11 @@ signoff-own: signoff-top-built
 	$(MAKE) -k $(SIGNOFF_SCAN_CHAINS) || touch $(SIGNOFF_MISSED)/own_checks
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) || touch $(SIGNOFF_MISSED)/own_checks
 
+# SIGNOFF_RECORD=--record makes the top's run write its figures to
+# runs/signoff.csv, the record that its record check compares with.
+SIGNOFF_RECORD ?=
 signoff-run-top: signoff-top-built
-	signoff run signoff/mle_top.toml --out $(BUILD)/signoff/mle_top -j 8 || touch $(SIGNOFF_MISSED)/mle_top
+	signoff run signoff/mle_top.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/mle_top -j 8 || touch $(SIGNOFF_MISSED)/mle_top
 
 signoff-after-top: signoff-run-top
 	$(MAKE) -k $(SIGNOFF_AFTER_TOP) || touch $(SIGNOFF_MISSED)/grid_ir
