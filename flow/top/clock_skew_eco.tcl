@@ -9,7 +9,17 @@
 #   delay PIN CELL     a delay cell before a register's input pin, for the
 #                      hold that an earlier launch takes
 #   swap INST MASTER   a cell takes the master of another threshold-voltage
-#                      flavour with the same layout outline
+#                      flavour with the same layout outline (or keeps it,
+#                      if it has it already); MASTER may be the flavour
+#                      alone (SL, L or R), for the twin of the cell's own
+#                      master
+#   buffer NAME MASTER DRIVER NEAR
+#                      a new clock buffer NAME on the net that DRIVER
+#                      drives, placed beside NEAR (a load of that net), so
+#                      that the net keeps its length; its output net
+#                      (NAME with clkbuf replaced by clknet) is a clock
+#                      net, and a later clock line can name NAME as its
+#                      DRIVER
 # No cell is removed or sized. The clock nets that lose or gain a pin
 # get new guides and wires, and so does the net of a moved dummy load; the
 # signal nets of the cells beside a moved cell lose their wires and keep
@@ -56,6 +66,7 @@ proc skew_inst {name} {
 set table [file join [file dirname [file normalize [info script]]] clock_skew.txt]
 set file [open $table]
 set entries {}
+set new_buffers {}
 foreach line [split [read $file] \n] {
     if {[string trim $line] eq "" || [string match "#*" [string trim $line]]} {
         continue
@@ -67,16 +78,44 @@ foreach line [split [read $file] \n] {
                 error "clock_skew_eco: unparsed line '$line'"
             }
             set flop [skew_inst $a]
-            set driver [skew_inst $b]
-            if {$flop eq "NULL" || $driver eq "NULL"} {
-                error "clock_skew_eco: no instance $a or $b"
+            if {$flop eq "NULL"} {
+                error "clock_skew_eco: no instance $a"
             }
             set clock_pin [skew_pin $flop clock]
-            set new_net [[skew_pin $driver output] getNet]
-            if {[$clock_pin getNet] eq "NULL" || $new_net eq "NULL"
-                || [[$clock_pin getNet] getSigType] ne "CLOCK" || [$new_net getSigType] ne "CLOCK"} {
-                error "clock_skew_eco: $a or $b is not on a clock net"
+            if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getSigType] ne "CLOCK"} {
+                error "clock_skew_eco: $a is not on a clock net"
             }
+            if {$b ni $new_buffers} {
+                set driver [skew_inst $b]
+                if {$driver eq "NULL"} {
+                    error "clock_skew_eco: no instance $b"
+                }
+                set new_net [[skew_pin $driver output] getNet]
+                if {$new_net eq "NULL" || [$new_net getSigType] ne "CLOCK"} {
+                    error "clock_skew_eco: $b does not drive a clock net"
+                }
+            }
+        }
+        buffer {
+            lassign $line kind a b driver_name near_name
+            set master [[ord::get_db] findMaster $b]
+            if {[llength $line] != 5 || $master eq "NULL" || ![string match clkbuf_* $a]
+                || [skew_inst $a] ne "NULL" || $a in $new_buffers} {
+                error "clock_skew_eco: unparsed line '$line', no master $b, or $a taken or not named clkbuf_*"
+            }
+            set driver [skew_inst $driver_name]
+            set near [skew_inst $near_name]
+            if {$driver eq "NULL" || $near eq "NULL"} {
+                error "clock_skew_eco: no instance $driver_name or $near_name"
+            }
+            set net [[skew_pin $driver output] getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                error "clock_skew_eco: $driver_name does not drive a clock net"
+            }
+            if {[lsearch -exact [lmap iterm [$net getITerms] {$iterm getInst}] $near] < 0} {
+                error "clock_skew_eco: $near_name is not a load of the net of $driver_name"
+            }
+            lappend new_buffers $a
         }
         dummy {
             if {[llength $line] != 2} {
@@ -94,6 +133,11 @@ foreach line [split [read $file] \n] {
         }
         swap {
             set inst [skew_inst $a]
+            if {$inst ne "NULL" && $b in {SL L R}
+                && [regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> stem]} {
+                set b $stem$b
+                set line [list $kind $a $b]
+            }
             set master [[ord::get_db] findMaster $b]
             if {[llength $line] != 3 || $inst eq "NULL" || $master eq "NULL"} {
                 error "clock_skew_eco: unparsed line '$line', or no instance $a or master $b"
@@ -141,11 +185,50 @@ if {[llength $entries]} {
     foreach entry $entries {
         lassign $entry kind a b
         switch -- $kind {
+            buffer {
+                lassign $entry kind a b driver_name near_name
+                set near [skew_inst $near_name]
+                set net [[skew_pin [skew_inst $driver_name] output] getNet]
+                set inst [odb::dbInst_create $block [[ord::get_db] findMaster $b] $a]
+                lassign [$near getLocation] x y
+                $inst setLocation [expr {$x + [[$near getMaster] getWidth]}] $y
+                $inst setOrient [$near getOrient]
+                $inst setPlacementStatus PLACED
+                set out_net [odb::dbNet_create $block [regsub {^clkbuf} $a clknet]]
+                if {$out_net eq "NULL"} {
+                    error "clock_skew_eco: the net of $a exists already"
+                }
+                $out_net setSigType CLOCK
+                set input ""
+                set output ""
+                foreach iterm [$inst getITerms] {
+                    set mterm [$iterm getMTerm]
+                    if {[$mterm getSigType] in {POWER GROUND}} {
+                        continue
+                    }
+                    if {[$mterm getIoType] eq "INPUT"} {
+                        lappend input $iterm
+                    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                        lappend output $iterm
+                    }
+                }
+                if {[llength $input] != 1 || [llength $output] != 1} {
+                    error "clock_skew_eco: $b is not a buffer"
+                }
+                $input connect $net
+                $output connect $out_net
+                lappend moved $inst
+                puts "clock_skew_eco: new clock buffer $a ($b) on [$net getName] beside $near_name, driving [$out_net getName]"
+            }
             swap {
                 set inst [skew_inst $a]
                 set old [[$inst getMaster] getName]
-                $inst swapMaster [[ord::get_db] findMaster $b]
-                puts "clock_skew_eco: $a $old to $b"
+                if {$old eq $b} {
+                    puts "clock_skew_eco: $a is $b already"
+                } else {
+                    $inst swapMaster [[ord::get_db] findMaster $b]
+                    puts "clock_skew_eco: $a $old to $b"
+                }
             }
             delay {
                 set pin [get_pins $a]

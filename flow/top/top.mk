@@ -166,8 +166,9 @@ $(TOP_RESULTS)/5_6_size.odb: $(TOP_RESULTS)/5_5_swap.odb $(TOP_STAMPS)/eco_size.
 	    test $$(cat $(TOP_RESULTS)/5_6_size_access.txt 2>/dev/null | wc -l) -gt $$listed || exit 1; \
 	done; exit 1
 
-# Clock pins moved higher in their branch of the register tree and dummy
-# loads moved beside their drivers, as clock_skew.txt lists, see
+# Clock pins moved higher in their branch of the register tree, new clock
+# buffers for them and dummy loads moved beside their drivers, as
+# clock_skew.txt lists, see
 # clock_skew_eco.tcl. It runs up to three times, as eco_apply.tcl does.
 $(TOP_STAMPS)/clock_skew.sha: top-force
 	$(call top_stamp,$@,CLOCK ECO,$(TOP_CLOCK_SKEW_INPUTS))
