@@ -264,6 +264,18 @@ Overflow and DRC count only once a run has routed.
      - 0 (router)
      - not read
      - 23,069 synthesized
+   * - top_route_9
+     - 06c6e75
+     - top_route_8 rebuilt from an empty build folder on a slower machine,
+       for the third clock skew table; global routing, as in top_route_8
+       (detailed routing stopped with the work)
+     - +1.7
+     - not read
+     - -29.0 (FF, after the tree)
+     - 0
+     - not routed
+     - not read
+     - 23,069 synthesized
 
 The tile figures count instances after placement, taps included. The top's
 cell count is its own logic, and its area includes the eight tiles and nine
