@@ -109,8 +109,8 @@ gave 70.3 ps of slew at ``hld_slot[8]/CLK``, 57.7 ps at
 misses of top_route_8 (83.8 ps of slew and -15.0 ps of hold, routed). On
 ``5_1_grt.odb`` the D inputs of the leaf's other registers
 (``hld_hdr[260]`` to ``hld_hdr[264]``) keep 3.5 to 3.6 ps more hold at FF
-with the third table than with the first and 1.3 to 1.5 ps less than as
-built; with the second table's place they keep 11.3 ps less than with
+with the third table than with the first, and 1.4 and 1.3 ps less than
+as built at ``hld_hdr[260]`` and ``hld_hdr[261]``; with the second table's place they keep 11.3 ps less than with
 the first (16.2 ps less than as built at ``hld_hdr[260]`` and
 ``hld_hdr[261]``). With
 the third table, the scan hold of ``hld_hdr[263]/SI`` and
