@@ -267,13 +267,13 @@ Overflow and DRC count only once a run has routed.
    * - top_route_9
      - 06c6e75
      - top_route_8 rebuilt from an empty build folder on a slower machine,
-       for the third clock skew table; global routing, as in top_route_8
-       (detailed routing stopped with the work)
-     - +1.7
+       for the third clock skew table; global routing and detailed
+       routing as in top_route_8 (ECO stage stopped with the work)
+     - +1.7 (global routing)
      - not read
-     - -29.0 (FF, after the tree)
+     - -29.0 (FF, global routing)
      - 0
-     - not routed
+     - 0 (router)
      - not read
      - 23,069 synthesized
 

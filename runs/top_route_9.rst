@@ -49,8 +49,13 @@ Times are wall clock from the files' times and the flow's logs, on
      - 592,674 um, no overflow; setup +1.7 ps at SS and hold -29.0 ps at
        FF by the flow's constraints, as in top_route_7 and top_route_8
    * - top, detailed routing
+     - 4 h 20 min
+     - 16:36 to 20:56, beside a CI run from 17:50. Violations after each
+       pass: 15,363, 2,549, 2,147, 206, 36, 13, 13 and 0, as in top_route_7
+       and top_route_8
+   * - top, ECO stage
      - stopped
-     - started 16:36; stopped with the work (see below)
+     - started 20:56; stopped with the work
 
 Probes for the third clock skew table
 -------------------------------------
@@ -125,6 +130,7 @@ place is not a load of the net, and one whose name does not start with
 Not yet run
 -----------
 
-The ECO stages, the clock skew ECO with the third table, the final
+The ECO stages after detailed routing, the clock skew ECO with the third
+table, the final
 report, the sign-off run of the top, the project's checks on the layout and
 ``make handoff``.
