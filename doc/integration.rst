@@ -17,16 +17,15 @@ and a sizing ECO on the routed top), which the release's hand-off run read
 which is signed off. top_route_5_eco4 has SIGNOFF PASS at both levels and
 passes every one of the project's checks.
 
-The block's RTL and the top's constraints have changed since release 1.1,
-and the next layout, built from top_route_7's files with a third clock
-skew table, carries the changes. A READ_COUNTS that
+The block's RTL and the top's constraints have changed since release 1.1.
+A READ_COUNTS that
 ends ABORTED leaves ``COUNTS`` and ``FREE`` as they were, an overflow APPEND
 made while a pass is between the two lists' ends is never seen by that pass
 (Interface specification, Commands), ``STATUS`` shows the core's MBIST
 status from the first transfer after ``hresetn`` (Interface specification,
 Resets), and the SRAM macros' setup and hold checks are derated by 10%.
 The ports, pins and the figures of this note are release 1.1's until
-that layout is signed off and its hand-off run replaces them. What is still
+a layout of that RTL is signed off and its hand-off run replaces them. What is still
 open is listed at the end.
 
 Views
@@ -427,10 +426,9 @@ SS; the worst is 59.7 ps), flat timing (setup +5.3 ps at SS, hold +1.2 ps
 at FF, the tiles flat, estimates without the derate on the SRAM checks) and
 the grid IR run (1.53% on VDD and 1.51% on VSS against 2.0%, with
 sign-off's IR check at 1.66% and 1.63%). The layout that carries the
-changes since release 1.1 is not yet signed off (top_route_8, with the
-second clock skew table, fails hold and clock slew; the third table has not
-yet been built to a routed layout), and none of their figures is in this
-note.
+changes since release 1.1, top_route_9, is not yet signed off (with the
+third clock skew table, sign-off's hold at FF missed by 2.8 ps at one
+register), and none of its figures is in this note.
 
 The tile's timing views in the hand-off, like those the top was built and
 signed off with, leave out the tile's own on-chip variation and the slow

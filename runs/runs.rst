@@ -265,13 +265,14 @@ Overflow and DRC count only once a run has routed.
      - not read
      - 23,069 synthesized
    * - top_route_9
-     - 06c6e75
+     - 06c6e75, c8f9147
      - top_route_8 rebuilt from an empty build folder on a slower machine,
-       for the third clock skew table; global routing and detailed
-       routing as in top_route_8 (ECO stage stopped with the work)
+       global and detailed routing as in top_route_8, through every ECO
+       stage and the third clock skew table; sign-off's hold at FF misses
+       at one endpoint, the clock measure passes (fourth table: see record)
      - +1.7 (global routing)
      - not read
-     - -29.0 (FF, global routing)
+     - -2.8 (sign-off, FF, 1 endpoint)
      - 0
      - 0 (router)
      - not read

@@ -55,7 +55,47 @@ Times are wall clock from the files' times and the flow's logs, on
        and top_route_8
    * - top, ECO stage
      - stopped
-     - started 20:56; stopped with the work
+     - started 20:56 on 2026-12-30; stopped with the work
+   * - top, ECO stage, again
+     - 1 h 1 min
+     - 2026-12-31, 02:31 to 03:32, from the detailed route's database in
+       the same build folder, beside the tile's sign-off run. 14 nets
+       buffered for slew, 106 cells swapped. The first detailed route
+       stopped on a pin without access point (DRT-1231,
+       ``u_result.fifo_data[458]/SE``), the second routed: 1,685, 67, 34,
+       10 and 0 violations
+   * - top, clock ECO
+     - 44 min
+     - 5 clock nets over 60 ps at SS; 41, 1, 1, 1 and 0 violations
+   * - top, swap and sizing ECO
+     - 46 min
+     - 1,863, 68, 23 and 0 violations in the sizing ECO's route, as in
+       top_route_8
+   * - top, clock skew ECO, third table
+     - 44 min
+     - 15 changes applied (``clkbuf_skew_0``, a BUFx6f SLVT on
+       ``net9749`` beside ``clkbuf_split_0_699825``; ``hld_slot[7]`` and
+       ``[8]`` were SLVT already from the ECO stage's swaps); 51, 16 and 0
+       violations over the router's last passes
+   * - top, fill, final report, GDS
+     - 6 min
+     - by the flow's constraints: setup -1.5 ps at SS at
+       ``u_intake.in_header[27]`` (the input delay from the clock tree's
+       mean arrival, as in top_route_7 and top_route_8), hold -3.0 ps at
+       FF at ``turn_ent1[6]/D`` from ``u_turn.mid_ent1[6]``, 2 endpoints
+   * - top, sign-off command with ``--record``, third table
+     - stopped after 10 min
+     - placement, size, structure, grid, equiv and crossings passed; the
+       timing reports were written: hold at FF -2.8 ps at
+       ``turn_ent1[6]/D`` in func, mbist and shift, the only endpoint
+       under 0 in the FF hold reports; ``hld_hdr[263]/D`` is no longer
+       among the misses. Stopped for the fourth round, since its run
+       could not pass
+   * - top, the project's clock measure, third table
+     - 2 min
+     - passes in every mode: worst 53.7 ps at SS and 48.1 ps at FF, at
+       ``u_result.fifo_data[996]/CLK``; ``hld_slot[7]`` and ``[8]`` are no
+       longer over the limit
 
 Probes for the third clock skew table
 -------------------------------------
@@ -127,10 +167,16 @@ the new buffer, and both registers became SDFHx1 SLVT. A buffer line whose
 place is not a load of the net, and one whose name does not start with
 ``clkbuf_``, each stopped the stage with its error.
 
-Not yet run
------------
+Fourth clock skew table
+-----------------------
 
-The ECO stages after detailed routing, the clock skew ECO with the third
-table, the final
-report, the sign-off run of the top, the project's checks on the layout and
-``make handoff``.
+The table of commit 84bdb2d adds one entry to the third: a delay cell
+(HB1xp67) before ``turn_ent1[6]/D``, for the hold miss above. Its clock
+comes through ``clkbuf_5_23_0_clk_regs`` behind ``clkbuf_last_0_612433``,
+whose net the ``turn_ctrl[1]`` entry loads. ``make -j6 signoff
+SIGNOFF_RECORD=--record`` at nice 5 in the same build folder redoes the
+clock skew ECO stage from the sizing ECO's database, the final report and
+GDS, and then the sign-off runs and the project's checks.
+
+The stage, the final report, the sign-off runs and the project's checks
+with the fourth table had not finished when this record was written.
