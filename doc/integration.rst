@@ -9,24 +9,24 @@ note gives what the chip needs to place, clock, reset, test and power it.
 The ports, registers and their behaviour are in the Interface specification,
 and the structure behind the figures is in the Design plan.
 
-Every figure below names the run it comes from. The figures of the top
-were measured on top_route_5_eco4, release 1.1 (the Design plan, Top clock
-distribution: ``clk`` on the south edge, a designed trunk, and a clock ECO
-and a sizing ECO on the routed top), which the release's hand-off run read
-(record of top_route_5_eco4). The tile figures are those of tile_route_3,
-which is signed off. top_route_5_eco4 has SIGNOFF PASS at both levels and
-passes every one of the project's checks.
-
-The block's RTL and the top's constraints have changed since release 1.1.
-A READ_COUNTS that
-ends ABORTED leaves ``COUNTS`` and ``FREE`` as they were, an overflow APPEND
-made while a pass is between the two lists' ends is never seen by that pass
-(Interface specification, Commands), ``STATUS`` shows the core's MBIST
-status from the first transfer after ``hresetn`` (Interface specification,
-Resets), and the SRAM macros' setup and hold checks are derated by 10%.
-The ports, pins and the figures of this note are release 1.1's until
-a layout of that RTL is signed off and its hand-off run replaces them. What is still
-open is listed at the end.
+Every figure below names the run it comes from. The block's RTL and the
+top's constraints have changed since release 1.1 (top_route_5_eco4): a
+READ_COUNTS that ends ABORTED leaves ``COUNTS`` and ``FREE`` as they were, an
+overflow APPEND made while a pass is between the two lists' ends is never
+seen by that pass (Interface specification, Commands), ``STATUS`` shows the
+core's MBIST status from the first transfer after ``hresetn`` (Interface
+specification, Resets), and the SRAM macros' setup and hold checks are
+derated by 10%. The ports, the floorplan and the pin placement are those of
+release 1.1. The layout of this RTL, top_route_9 on a tile built as
+tile_route_3 (the Design plan, Top clock distribution: ``clk`` on the south
+edge, a designed trunk, and the ECO stages on the routed top), has SIGNOFF
+PASS at both levels, passes the project's checks, and its hand-off run gave
+HANDOFF PASS (record of top_route_9). The clock figures of the Clocks
+section are top_route_9's; the other figures of the top were measured on
+top_route_5_eco4 and have not been measured again on top_route_9, and each
+names its run. The tile figures are those of tile_route_3, which the tile of
+top_route_9 repeats figure for figure. What is still open is listed at the
+end.
 
 Views
 -----
@@ -127,7 +127,7 @@ hold uncertainty.
 
 The insertion delay below is the mean clock arrival at the top's own
 registers, the midpoint of early and late arrival with 5% derates, the same
-in every mode (release 1.1's hand-off on top_route_5_eco4 and tile_route_3). Port
+in every mode (the hand-off of top_route_9 and the tile built as tile_route_3). Port
 budgets count from it.
 
 .. list-table::
@@ -138,26 +138,26 @@ budgets count from it.
      - TT (ps)
      - FF (ps)
    * - ``clk`` at the top's registers
-     - 525.4
-     - 398.0
-     - 325.7
+     - 526.9
+     - 399.0
+     - 326.3
    * - ``hclk``
-     - 210.7
-     - 154.5
-     - 123.2
+     - 207.4
+     - 152.1
+     - 121.0
    * - ``tck``
-     - 117.9
-     - 86.7
-     - 69.2
+     - 118.6
+     - 87.3
+     - 69.8
    * - ``clk`` inside a tile, from its own pin
      - 234.0
      - 175.3
      - 142.2
 
-At SS the tiles' clock pins are reached 293.0 to 306.3 ps after ``clk``, and
-the SRAMs 539.7 to 573.4 ps after it. The tiles' clock pins see 12.4 to
-12.5 ps of slew at SS and 6.6 to 6.7 ps at FF (top_route_5_eco4, the
-project's clock measure).
+At SS the tiles' clock pins are reached 276.2 to 286.1 ps after ``clk``
+(late arrival), and the SRAMs' clock pins 538.2 to 555.7 ps after it. The
+tiles' clock pins see 12.4 to 12.5 ps of slew at SS and 6.6 to 6.7 ps at
+FF (top_route_9, the project's clock measure).
 
 In shift, ``clk`` and ``hclk`` must come from one source with their rising
 edges aligned at the pins, at most 50 ps apart. The shift constraints add
@@ -420,15 +420,13 @@ database of top_route_5_eco4, are:
 Open items
 ----------
 
-On top_route_5_eco4, release 1.1, the sign-off command passes at both
-levels and so do the project's clock measure (no clock pin over 60 ps at
-SS; the worst is 59.7 ps), flat timing (setup +5.3 ps at SS, hold +1.2 ps
-at FF, the tiles flat, estimates without the derate on the SRAM checks) and
-the grid IR run (1.53% on VDD and 1.51% on VSS against 2.0%, with
-sign-off's IR check at 1.66% and 1.63%). The layout that carries the
-changes since release 1.1, top_route_9, is not yet signed off (with the
-third clock skew table, sign-off's hold at FF missed by 2.8 ps at one
-register), and none of its figures is in this note.
+On top_route_9 the sign-off command passes at both levels (setup +5.8 ps
+at SS, hold +2.2 ps at FF), and so do the project's clock measure (the worst
+clock pin 53.7 ps at SS against 60 ps), flat timing (setup +5.8 ps at SS,
+hold +1.7 ps at FF, the tiles flat) and the grid IR run (1.53% on VDD and 1.51% on VSS against 2.0%, with
+sign-off's IR check at 1.65%); the timing figures
+include SRAM paths and are estimates. The figures of this note that name
+top_route_5_eco4 were not measured again on top_route_9.
 
 The tile's timing views in the hand-off, like those the top was built and
 signed off with, leave out the tile's own on-chip variation and the slow

@@ -265,14 +265,14 @@ Overflow and DRC count only once a run has routed.
      - not read
      - 23,069 synthesized
    * - top_route_9
-     - 06c6e75, c8f9147
+     - 06c6e75, c8f9147, 84bdb2d
      - top_route_8 rebuilt from an empty build folder on a slower machine,
-       global and detailed routing as in top_route_8, through every ECO
-       stage and the third clock skew table; sign-off's hold at FF misses
-       at one endpoint, the clock measure passes (fourth table: see record)
-     - +1.7 (global routing)
-     - not read
-     - -2.8 (sign-off, FF, 1 endpoint)
+       through every ECO stage; the third clock skew table left one hold
+       miss at FF (-2.8 ps), the fourth gives SIGNOFF PASS at both levels
+       and every project check passes (sign-off figures)
+     - +5.8 (sign-off, SS)
+     - 0
+     - +2.2 (sign-off, FF)
      - 0
      - 0 (router)
      - not read

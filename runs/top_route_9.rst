@@ -178,5 +178,56 @@ SIGNOFF_RECORD=--record`` at nice 5 in the same build folder redoes the
 clock skew ECO stage from the sizing ECO's database, the final report and
 GDS, and then the sign-off runs and the project's checks.
 
-The stage, the final report, the sign-off runs and the project's checks
-with the fourth table had not finished when this record was written.
+The run took 4 h 8 min (06:02 to 08:10 on 2026-12-31, with ``make
+handoff`` beside it from 07:01 to 07:28):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Stage
+     - Time
+     - Result
+   * - tile, sign-off command
+     - 17 min
+     - SIGNOFF PASS, 28 checks, every recorded figure equal to the record
+   * - top, clock skew ECO, fourth table
+     - 44 min
+     - 16 changes applied, the new delay cell legalised beside
+       ``turn_ent1[6]``; 56, 17 and 0 violations over the router's last
+       passes
+   * - top, fill, final report, GDS
+     - 9 min
+     - by the flow's constraints: no hold violation; setup -1.5 ps at SS at
+       ``u_intake.in_header[27]`` only (the input delay from the clock
+       tree's mean arrival)
+   * - top, sign-off command with ``--record``
+     - 72 min
+     - SIGNOFF PASS, 29 checks (record not applicable under
+       ``--record``, which wrote ``runs/signoff.csv``). Setup +5.813 ps at
+       SS, hold +2.246 ps at FF, in every mode (estimates); port register
+       skew 39.0 ps; clock slew at TT 49.3 ps; IR drop 1.65%; power
+       263.09 mW; 23,052 cells synthesized, 30,193 placed, 530,481 um of
+       wire; 3,954 excepted endpoints
+   * - the project's checks
+     - beside the sign-off runs
+     - flat timing passes in every mode: setup +5.8 ps at SS, hold
+       +1.7 ps at FF (+6.5 ps at SS). Clock measure: worst 53.7 ps at SS,
+       48.1 ps at FF. Scan chain trace: 16 chains of 3,712 to 3,721 bits at
+       the top and 406 to 407 in the tile; scan wire 1.83% and 0.75%;
+       shift simulation through every chain (22,512 cycles at the top).
+       MBIST on the final netlist: done after 2,579 ``clk`` cycles from
+       the register port and 3,288 through the TAP; the failing-macro cases
+       as expected. Four-state simulation on the final netlist and RTL and
+       its self-test pass; the mutant proofs pass. Grid IR on the routed
+       top: 1.53% on VDD and 1.51% on VSS. The target ended with "every run
+       and check passed"
+   * - ``make handoff``
+     - 27 min
+     - HANDOFF PASS at both levels, on two threads beside the sign-off
+       runs; the hand-off constraints give sign-off's setup and hold
+       slack in every mode and corner (func at SS: setup 5.81 ps, hold
+       7.59 ps)
+
+The layout picture ``runs/mle_top_routed.png`` is this layout's final
+database, written by the flow's ``top-images`` target.
